@@ -46,13 +46,14 @@ DRT_THREADS ?= 12
 route: grt
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) drt
 
-final: route
-	$(STAGE) final
-
-# Setup and hold repair on the routed database, with the changed nets routed again. It is not
-# yet part of the chain to the final database.
+# Setup and hold repair on the routed database, with the changed nets and the nets that
+# routing left with a violation routed again. The routing stage's violation report comes
+# with its database, so the database alone keys this stage.
 eco: route
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco
+
+final: eco
+	$(STAGE) final
 
 # HAND-OFF VIEWS
 views-spef: final

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage drt
+load_stage eco
 set block [ord::get_db_block]
 
 # CHECKS

@@ -92,7 +92,7 @@ STAGES = {
         "outputs": ["eco/dme.odb"],
     },
     "final": {
-        "inputs": ["build/flow/drt/dme.odb", "flow/final.tcl", "flow/gds.py", "flow/power_sources.py",
+        "inputs": ["build/flow/eco/dme.odb", "flow/final.tcl", "flow/gds.py", "flow/power_sources.py",
                    "flow/layout_image.py"] + COMMON,
         "command": openroad("flow/final.tcl"),
         "after": ["klayout", "-zz", "-r", "flow/layout_image.py", "-rd", "boxes=build/flow/final/boxes.txt",

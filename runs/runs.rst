@@ -21,6 +21,7 @@ place-p3-output-enable     3           place      +14.0     0           not read
 cts-balanced               3           cts        -94.3     -4,412.1    -2.9      not run   not run   not read
 grt-balanced               3           grt        -54.9     -1,871.0    +8.1      0         not run   not read
 route-balanced             3           route      not read  not read    not read  0         3 (DRT)   not read
+route-fill                 3           route      -32.9     -545.1      not read  0         3 (DRT)   not read
 =========================  ==========  =========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
@@ -56,4 +57,7 @@ the flow of commit 162d3e7 on it; from the clock tree on, the placed column coun
 (macros, taps and clock buffers included). The worst setup paths of cts-balanced and grt-balanced
 run from ``m_axis_tready`` to the output register, whose enable path carries hold buffers that the
 hold repair put in front of it. route-balanced converged to three router violations and then
-failed in fill, which lost its database; "Routing" records it.
+failed in fill, which lost its database; "Routing" records it. route-fill is the flow of commit 310013b
+on the same database: the same routing, fill passed, and its WNS and TNS are the extracted
+figures at ``SS_eol`` read by the ECO stage before its repairs. The ECO run on it (eco-routed)
+had not finished its routing; "Routing" gives its repairs.

@@ -18,12 +18,13 @@ and the review table are in doc/. Run records and the table of runs are in runs/
 ## Status
 
 Not signed off. The RTL, the bench, the reference model and the flow from synthesis to
-detailed routing are in place. The last run reached a globally routed database with no overflow
-and a detailed routing with three router violations, which was then lost when its fill step
-failed (runs/route.rst). The fill list is fixed but the routing has not been run again, so there
-is no routed database, GDS, hand-off view or full sign-off run yet, and signoff/pending has no
-rows. Figures come from the RTL of commit 9408aae and the flow of commit a2b887c, except where the
-table names another source.
+detailed routing are in place. The last complete run (route-fill, runs/route.rst) reached a
+detailed-routed and filled database with three router violations, none of them removable by
+routing alone (one is a macro pin 48 nm from the abutting ring bank). The ECO stage, now in the
+chain before the final stage, ran its repairs on that database but its routing of the changed
+nets had not ended when the session stopped, so there is no final database, GDS, hand-off view or
+full sign-off run yet, and signoff/pending has no rows. Figures come from the RTL of commit
+9408aae and the flow of commit 310013b, except where the table names another source.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
@@ -38,7 +39,7 @@ the routed block is the whole block's timing.
 | mutants | 26 of 30 and 14 of 20 caught | passed; survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | `signoff run --only mutants` |
 | throughput, 8 KB target | 3,000 cycles at 4 positions (4,000 at 3) | 2,753 cycles at 3 (2,064 scaled to 4) | bench `FIGURE target_cycles` |
 | cells | about 50,000 (ceiling 100,000) | 65,477 synthesized, 86,506 placed, 100,723 instances after global routing | runs table |
-| setup at SS_eol | 0 ps | +14.0 ps placed (ideal clocks); -54.9 ps, TNS -1,871 ps after global routing | runs place-p3-output-enable, grt-balanced |
+| setup at SS_eol | 0 ps | +14.0 ps placed (ideal clocks); -54.9 ps, TNS -1,871 ps after global routing; -32.9 ps, TNS -545.1 ps extracted after detailed routing, before the ECO | runs place-p3-output-enable, grt-balanced, route-fill |
 | hold at SS and FF, fresh and aged | 0 ps | +8.1 ps at FF_eol, +20.0 ps at SS_eol after global routing | run grt-balanced |
 | clock skew | 80 ps | flip-flops within 389 to 422 ps at SS (1st to 99th percentile) on the trial tree; own check not yet run on a routed tree | runs/clock-tree.rst |
 | clock transition | 50 ps | 7 clock nets over 40 ps at placement estimates; own check not yet run on a routed tree | clock tree stage |
@@ -47,7 +48,7 @@ the routed block is the whole block's timing.
 | signal layers | M1 to M7 | routed on M2 to M7 | global and detailed routing |
 | static drop per rail | 2% | 0.61% with macro power alone, on the floorplan; sign-off drop not run | runs/floorplan-drop.rst |
 | utilization over the L | 50% at the start | 53.1% placed | run place-p3-output-enable |
-| DRC, LVS | no error beyond a stock block's | not run; the router left 3 violations | runs/route.rst |
+| DRC, LVS | no error beyond a stock block's | not run; the router left 3 violations (run route-fill) | runs/route.rst |
 | sign-off | SIGNOFF PASS | not run in full | |
 
 The outline that 50% utilization over the L gives from the measured area (8,699 um2 of cells
@@ -57,12 +58,18 @@ and 52,235 um2 of die.
 
 Known weaknesses, each also in the review table where it concerns the design:
 
-- No routed database exists yet: detailed routing converged to three violations (two at the
-  notch edge, one beside the stacked ring banks), and its fill step then failed and lost it.
+- The router leaves three violations (run route-fill): an `rd_out[0]` pin of `u_ring_bank[0]`
+  lies 48 nm from the obstruction of `u_ring_bank[1]`, which the floorplan abuts to it, and a
+  line end lies 67 nm short of the notch obstruction. The first needs a gap between the ring
+  banks, that is a new floorplan and the whole flow again.
+- The ECO stage repairs setup by sizing and threshold swaps only: adding or removing buffers on
+  the routed database fails in the resizer (RSZ-0074 and a crash), on buffer trees built from
+  routing guides that no longer reach every pin.
 - The paths from `m_axis_tready` to the output register miss setup by 54.9 ps after global
-  routing. The port's 550 ps budget counts from the mean clock arrival of about 390 ps, and the
-  15% spread of early and late derates over that latency leaves a narrow window between its
-  setup and hold. The ECO stage is written for it but has not run on a routed database.
+  routing and by 32.9 ps extracted after detailed routing (run route-fill). The port's 550 ps
+  budget counts from the mean clock arrival of about 390 ps, and the 15% spread of early and late
+  derates over that latency leaves a narrow window between its setup and hold. The ECO stage's
+  repairs reached +5.2 ps by the resizer's estimate, but its routing has not finished.
 - The cell count is 31% over the planned 50,000 at synthesis, and about 100,000 instances after
   clock tree and repair (DR-19).
 - At `POSITIONS` 3 the selector's hold path cannot act (DR-18). Mutant 110 (`u_regfile.performed`
@@ -112,7 +119,7 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make cts` | clock trees, SRAM clock feeds, slew split, latency balancing, chains in leaf order, repair | `build/flow/cts/dme.odb` |
 | `make grt` | pins inside the die, global routing and repair | `build/flow/grt/dme.odb` |
 | `make route` | detailed routing, antenna check, fill | `build/flow/drt/dme.odb` |
-| `make eco` | setup and hold repair on the routed database, changed nets routed again (not yet in the chain, not yet run) | `build/flow/eco/dme.odb` |
+| `make eco` | setup and hold repair on the routed database, changed nets and nets with a router violation routed again (its routing not yet finished in any run) | `build/flow/eco/dme.odb` |
 | `make final` | checks, GDS with the platform's layer map, bump feed points | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS, netlists, SPEF per process, SDC | `build/flow/views/` |
 
