@@ -43,7 +43,7 @@ which abuts it: a pin 48 nm from the abutting macro's obstruction, which no rout
 The floorplan stacks the two ring banks without a gap; a gap needs a new floorplan and the whole
 flow again. The notch one is a line end of ``net44255`` 67 nm short of the notch obstruction.
 
-Run eco-routed (not finished)
+Run eco-routed (failed)
 -----------------------------
 
 The ECO stage on the database of route-fill, with the flow of the commit that records this run.
@@ -65,8 +65,12 @@ RSZ-0074 and removing them crashed in the slew estimate, both on buffer trees bu
 guides that no longer reach every pin after detailed routing, so setup repair now only sizes and
 swaps; and a net signature that left out the pin shapes kept the wires of sized-up cells, so the
 router stopped on a broken net (``checkConnectivity break, net s_axis_tdata[30]``). The detailed
-routing of the 1,086 changed nets had not ended when the session's time ran out, so there is no
-routed ECO database, no final database, GDS, hand-off view or full sign-off run yet.
+routing of the 1,086 changed nets then stopped again after 25 minutes, in its first iteration,
+with the same kind of error on 1,977 nets (``checkConnectivity break, net _015064_``, and so on,
+then a crash), far more nets than the 121 resized cells and 109 new buffers touch. The cause is
+not yet found; candidates are nets whose wires the incremental global routing or the placement
+legalization touched without a change of pin shape. There is therefore no routed ECO database, no
+final database, GDS, hand-off view or full sign-off run yet.
 
 What was checked instead
 ------------------------

@@ -60,4 +60,4 @@ hold repair put in front of it. route-balanced converged to three router violati
 failed in fill, which lost its database; "Routing" records it. route-fill is the flow of commit 310013b
 on the same database: the same routing, fill passed, and its WNS and TNS are the extracted
 figures at ``SS_eol`` read by the ECO stage before its repairs. The ECO run on it (eco-routed)
-had not finished its routing; "Routing" gives its repairs.
+failed in its routing; "Routing" gives its repairs and the failure.

@@ -21,9 +21,9 @@ Not signed off. The RTL, the bench, the reference model and the flow from synthe
 detailed routing are in place. The last complete run (route-fill, runs/route.rst) reached a
 detailed-routed and filled database with three router violations, none of them removable by
 routing alone (one is a macro pin 48 nm from the abutting ring bank). The ECO stage, now in the
-chain before the final stage, ran its repairs on that database but its routing of the changed
-nets had not ended when the session stopped, so there is no final database, GDS, hand-off view or
-full sign-off run yet, and signoff/pending has no rows. Figures come from the RTL of commit
+chain before the final stage, ran its repairs on that database, but its routing of the changed
+nets stopped on 1,977 nets whose wires no longer connect their pins (cause not yet found), so
+there is no final database, GDS, hand-off view or full sign-off run yet, and signoff/pending has no rows. Figures come from the RTL of commit
 9408aae and the flow of commit 310013b, except where the table names another source.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
@@ -62,6 +62,8 @@ Known weaknesses, each also in the review table where it concerns the design:
   lies 48 nm from the obstruction of `u_ring_bank[1]`, which the floorplan abuts to it, and a
   line end lies 67 nm short of the notch obstruction. The first needs a gap between the ring
   banks, that is a new floorplan and the whole flow again.
+- The ECO stage's detailed routing stops on 1,977 nets with broken connectivity (run
+  eco-routed); the cause is not yet found.
 - The ECO stage repairs setup by sizing and threshold swaps only: adding or removing buffers on
   the routed database fails in the resizer (RSZ-0074 and a crash), on buffer trees built from
   routing guides that no longer reach every pin.
@@ -69,7 +71,7 @@ Known weaknesses, each also in the review table where it concerns the design:
   routing and by 32.9 ps extracted after detailed routing (run route-fill). The port's 550 ps
   budget counts from the mean clock arrival of about 390 ps, and the 15% spread of early and late
   derates over that latency leaves a narrow window between its setup and hold. The ECO stage's
-  repairs reached +5.2 ps by the resizer's estimate, but its routing has not finished.
+  repairs reached +5.2 ps by the resizer's estimate, but its routing failed (runs/route.rst).
 - The cell count is 31% over the planned 50,000 at synthesis, and about 100,000 instances after
   clock tree and repair (DR-19).
 - At `POSITIONS` 3 the selector's hold path cannot act (DR-18). Mutant 110 (`u_regfile.performed`
@@ -119,7 +121,7 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make cts` | clock trees, SRAM clock feeds, slew split, latency balancing, chains in leaf order, repair | `build/flow/cts/dme.odb` |
 | `make grt` | pins inside the die, global routing and repair | `build/flow/grt/dme.odb` |
 | `make route` | detailed routing, antenna check, fill | `build/flow/drt/dme.odb` |
-| `make eco` | setup and hold repair on the routed database, changed nets and nets with a router violation routed again (its routing not yet finished in any run) | `build/flow/eco/dme.odb` |
+| `make eco` | setup and hold repair on the routed database, changed nets and nets with a router violation routed again (its routing failed in its only full run, run eco-routed) | `build/flow/eco/dme.odb` |
 | `make final` | checks, GDS with the platform's layer map, bump feed points | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS, netlists, SPEF per process, SDC | `build/flow/views/` |
 
