@@ -102,6 +102,29 @@ proc gate_above {inst} {
   return ""
 }
 
+proc early_leaf_above {inst early} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set input [clock_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[dict exists $early $driver]} {
+      return 1
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 proc insert_delay {inst count master} {
   set block [ord::get_db_block]
   set input [clock_input $inst]
@@ -156,13 +179,22 @@ proc balance_clock_latency {quantile tolerance step passes} {
       }
     }
     refresh_clock_timing
+    set early [dict create]
     foreach leaf [leaf_arrivals] {
       lassign $leaf inst mean count
       if {$mean < $target - $tolerance} {
-        set count [expr {max(1, int(round(($target - $mean) / $step - 0.2)))}]
-        insert_delay $inst [expr {min($count, 8)}] $master
-        incr inserted $count
+        dict set early $inst [expr {max(1, int(round(($target - $mean) / $step - 0.2)))}]
       }
+    }
+    # A leaf buffer can also drive leaf buffers of its own. Delay inserted above one of them
+    # moves every leaf below it, so a leaf whose driver chain holds another early leaf waits
+    # for the next pass and a fresh measurement.
+    dict for {inst count} $early {
+      if {[early_leaf_above $inst $early]} {
+        continue
+      }
+      insert_delay $inst [expr {min($count, 8)}] $master
+      incr inserted $count
     }
     utl::info FLW 101 "clock latency pass $pass: $inserted delay buffers"
     detailed_placement -max_displacement {100 20}

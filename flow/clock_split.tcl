@@ -135,3 +135,80 @@ proc repair_clock_slew {limit passes} {
     utl::warn FLW 87 [format "clock net %s still has %.1f ps at a sink" [$net getName] $worst]
   }
 }
+
+# LONG CLOCK WIRES
+# The tree builder puts its root buffer at the centre of its sinks, 150 um from the port
+# buffer, and a split clone can land 100 um from its driver. Each sink farther than the
+# given length from its driver is fed through repeaters spaced at most that length apart
+# along an L from the driver. Latency balancing later evens out the branches that this delays.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc repeat_long_clock_wires {max_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$max_length * $dbu}]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+  set far {}
+  foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[$net getSigType] ne "CLOCK" && ![string match ICG* [[$driver_inst getMaster] getName]] &&
+        ![string match clkbuf* [$driver_inst getName]] && ![string match delaybuf* [$driver_inst getName]]} {
+      continue
+    }
+    lassign [pin_centre $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [pin_centre $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $net $driver_x $driver_y $iterm $x $y]
+      }
+    }
+  }
+
+  set added 0
+  foreach entry $far {
+    lassign $entry net driver_x driver_y iterm sink_x sink_y
+    set run_x [expr {abs($sink_x - $driver_x)}]
+    set distance [expr {$run_x + abs($sink_y - $driver_y)}]
+    set segments [expr {int(ceil($distance / double($limit)))}]
+    set feed $net
+    for {set step 1} {$step < $segments} {incr step} {
+      set along [expr {$distance * $step / double($segments)}]
+      if {$along <= $run_x} {
+        set x [expr {$driver_x + ($sink_x > $driver_x ? 1 : -1) * $along}]
+        set y $driver_y
+      } else {
+        set x $sink_x
+        set y [expr {$driver_y + ($sink_y > $driver_y ? 1 : -1) * ($along - $run_x)}]
+      }
+      set index [incr ::clock_repeat_count]
+      set buffer [odb::dbInst_create $block $master clkbuf_repeat_$index]
+      set output [odb::dbNet_create $block clknet_repeat_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set feed $output
+      incr added
+    }
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  utl::info FLW 90 "[llength $far] clock sinks beyond $max_length um from their driver, $added repeaters added"
+}

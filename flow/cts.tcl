@@ -51,6 +51,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 85 "$gates clock gates resized to [$gate_master getName]"
+source $flow_dir/clock_gate_clone.tcl
+clone_clock_gates 40.0 8
 
 # CLOCK PORT BUFFERS
 # The outside driver reaches only a buffer beside each clock pin, which drives the trunk.
@@ -83,7 +85,10 @@ set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc
 # The tree builder leaves leaf nets whose far sinks exceed the clock slew limit.
 source $flow_dir/clock_split.tcl
+set ::clock_repeat_count 0
 repair_clock_slew 40 6
+repeat_long_clock_wires 50.0
+repair_clock_slew 40 3
 
 # SRAM LEAF BUFFERS
 # Each SRAM clock pin gets a leaf buffer of its own beside it. Its feed starts at the pin of
@@ -205,7 +210,7 @@ detailed_placement -max_displacement {200 40}
 
 # LATENCY BALANCING
 source $flow_dir/clock_balance.tcl
-balance_clock_latency 0.9 10 22 3
+balance_clock_latency 0.9 10 22 5
 
 # SCAN CHAINS
 source $flow_dir/scan_reorder.tcl

@@ -24,7 +24,9 @@ report_to timing_before.rpt report_worst_slack -max -digits 1
 # routed design clear of the hold uncertainty.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+# Hold repair gives no setup back: with setup misses allowed it padded the output stream's
+# ready input ahead of its fanout and cost those paths up to 110 ps at the slow corner.
+repair_timing -hold -hold_margin 15
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt

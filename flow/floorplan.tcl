@@ -152,6 +152,9 @@ proc put_pair {west east x y width channel} {
 }
 
 # MACRO REGIONS
+# Rows under a macro and its halo are cut. The face-to-face channels stay open to cells,
+# since each bank's read data is registered beside it.
+set halo 2.16
 set ref_channel 16.2
 set bucket_channel 12.96
 set ring_gap 21.6
@@ -171,8 +174,11 @@ set ring_x [expr {$arm_east - $ring_gap - $ring_width}]
 if {$ring_x - $x < 14.0} {
   set ring_x $x
 }
+# The stacked banks keep both halos between them: abutted, the router left a pin of the
+# upper bank closer to the lower one than M4 spacing allows.
+set ring_stack_gap [expr {2 * $halo}]
 put_macro u_ring_bank\[0\] $ring_x [expr {$core_north - $ring_height}] MY
-put_macro u_ring_bank\[1\] $ring_x [expr {$core_north - 2 * $ring_height}] MY
+put_macro u_ring_bank\[1\] $ring_x [expr {$core_north - 2 * $ring_height - $ring_stack_gap}] MY
 
 # South-east arm: reference banks 4 to 7 against the east edge, top flush with the notch.
 set east_row_y [expr {$arm_north - $ref_height}]
@@ -258,11 +264,6 @@ foreach inst $macros {
   lappend boxes [list $name {*}$box]
   puts [format "macro %-32s %-3s %9.3f %9.3f" $name $orientation $x0 $y0]
 }
-
-# KEEP-OUTS
-# Rows under a macro and its halo are cut. The face-to-face channels stay open to cells,
-# since each bank's read data is registered beside it.
-set halo 2.16
 
 # PINS
 # Pins go on the tracks of the layer that leaves their edge: M4 on vertical edges, M5 on

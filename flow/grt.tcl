@@ -75,14 +75,18 @@ report_to timing_before.rpt report_worst_slack -max -digits 1
 
 # REPAIR ON ROUTED WIRES
 # Each repair is followed by legalization and an incremental reroute of the nets it touched.
-repair_design -slew_margin 10 -cap_margin 10
+# Detailed routing loads nets more than their global routes, so transitions keep a fifth of
+# their limit in hand.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# The SRAM write data lost up to 17 ps of hold between global and detailed routing. As
+# after the tree, hold repair gives no setup back.
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt

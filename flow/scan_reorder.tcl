@@ -50,6 +50,17 @@ proc scan_successor {net} {
   return ""
 }
 
+# A chain starts behind its port buffer, which placement inserts before the chains are re-cut.
+proc reorder_head_net {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 proc reorder_scan_chains {chain_count} {
   set block [ord::get_db_block]
   set band [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
@@ -114,7 +125,7 @@ proc reorder_scan_chains {chain_count} {
       utl::error FLW 111 "scan_out_buffer_$chain missing"
     }
 
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [reorder_head_net $block $chain]
     foreach inst $flops {
       set scan_input [$inst findITerm SI]
       if {[$scan_input getNet] ne $net} {

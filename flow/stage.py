@@ -74,7 +74,7 @@ STAGES = {
         "outputs": ["place/dme.odb", "place/dme.png"],
     },
     "cts": {
-        "inputs": ["build/flow/place/dme.odb", "flow/cts.tcl", "flow/clock_split.tcl",
+        "inputs": ["build/flow/place/dme.odb", "flow/cts.tcl", "flow/clock_gate_clone.tcl", "flow/clock_split.tcl",
                    "flow/clock_balance.tcl", "flow/scan_reorder.tcl", "flow/cts_repair.tcl"] + CONSTRAINTS + COMMON,
         "command": openroad("flow/cts.tcl"),
         "more": [openroad("flow/cts_repair.tcl")],
