@@ -6,7 +6,7 @@ export FLOW_THREADS ?= 8
 .PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
 	check-clocks report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
-	four-state-gate-unreset signoff-full signoff \
+	four-state-gate-unreset eco-apply-broken signoff-full signoff \
 	test-model sram-models four-state signoff-function signoff-early check-floorplan ci
 
 # PHYSICAL FLOW
@@ -113,8 +113,18 @@ four-state-gate-unreset: four-state-gate
 	! $(PYTHON) flow/four_state_gate.py --netlist build/checks/four_state_unreset/dme.v --out build/checks/four_state_unreset > build/checks/four_state_unreset/log
 	grep -q "reg_ack x" build/checks/four_state_unreset/log
 
+# The ECO stage's swap check refuses a swap that changes a cell's outline.
+eco-apply-broken: route
+	mkdir -p build/checks/eco_broken
+	ECO_DB=build/flow/drt/dme.odb ECO_SWAPS=build/checks/eco_broken/swaps.txt \
+	  $(OPENROAD_RUN) tests/cases/eco_swap_outline/outline_swap.tcl
+	! STAGE_DIR=build/checks/eco_broken ECO_SWAPS=build/checks/eco_broken/swaps.txt \
+	  $(OPENROAD_RUN) flow/eco_apply.tcl > build/checks/eco_broken/log 2>&1
+	grep -q "FLW-0135" build/checks/eco_broken/log
+	test ! -e build/checks/eco_broken/dme.odb
+
 OWN_CHECKS := check-derates check-clocks report-timing check-cells scan-shift scan-shift-broken \
-	four-state-gate four-state-gate-unreset
+	four-state-gate four-state-gate-unreset eco-apply-broken
 
 # FULL SIGN-OFF
 # Rebuilds everything from the checkout to GDS and the views, runs the sign-off command in

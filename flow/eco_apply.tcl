@@ -34,7 +34,12 @@ set shapes_before [pin_shapes]
 set routed_before [routed_nets]
 
 # THRESHOLD SWAPS
-set stream [open $build_dir/eco/swaps.txt r]
+# ECO_SWAPS names another swap list, for the check's broken case.
+set swap_list $build_dir/eco/swaps.txt
+if {[info exists ::env(ECO_SWAPS)]} {
+  set swap_list $::env(ECO_SWAPS)
+}
+set stream [open $swap_list r]
 set swapped 0
 while {[gets $stream line] >= 0} {
   lassign $line name old new

@@ -83,3 +83,16 @@ layer. On a scratch database with ten extra signal vias streamed with the techno
 relative LEF paths, KLayout dropped the vias with warnings only (V1 3,048,468 in the database,
 3,048,463 in the GDS) and the script failed. With absolute LEF paths, as the stage uses, it
 passed.
+
+ECO swaps
+---------
+
+``make eco-apply-broken`` writes a swap list whose one entry turns a BUFx2 of the routed
+database into a wider BUFx4 (``tests/cases/eco_swap_outline/outline_swap.tcl``) and requires the
+ECO stage's swap script to refuse it and write no database. On the routed database of run
+route-fill it stopped with::
+
+    [ERROR FLW-0135] 1 swapped cells changed outline or pins, first place38239
+
+The stop on nets left without wires (``FLW-0140``) has no broken case yet: a swap made through
+the database keeps every wire, so the case would need a script of its own that removes one.

@@ -25,6 +25,12 @@ route-fill                 3           route      -32.9     -545.1      -7.3    
 eco-full                   3           eco        -91.1     -1,442.2    -113.5    0         3 (DRT)   not read
 eco-vt                     3           eco        +6.0      0           -7.3      0         3 (DRT)   not read
 place-p3-register-names    3           place      -31.3     -1,059.5    not read  not run   not run   53.1%
+place-second-pass          3           place      +25.7     0           not read  not run   not run   53.2%
+cts-clones                 3           cts        -78.8     -5,377.3    +10.5     not run   not run   not read
+cts-repeaters              3           cts        +1.5      0           -76.3     not run   not run   not read
+cts-nested                 3           cts        +1.3      0           -24.5     not run   not run   not read
+grt-margin20               3           grt        -8.5      -123.4      stopped   0         not run   not read
+grt-margin15               3           grt        -16.1     -309.1      -49.8     0         not run   not read
 =========================  ==========  =========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
@@ -75,3 +81,9 @@ place-p3-register-names is the placement that a CI run of commit 014f5f1 made on
 with the synthesis of commit fd0e687 (register arrays mapped to flip-flops before the memory
 passes, no FSM recoding, equal registers kept): 65,598 cells synthesized, 86,724 placed, worst
 path from ``u_encoder_core.u_extension.run_prev`` to ``u_ref_crossbar.bank_addr_q[22]``.
+
+The runs from place-second-pass on are the second pass, recorded in "Second pass": the
+synthesis of commit fd0e687 with the floorplan, grid, tree and scan changes of commit c01d1fb
+(cts-nested) and the hold margin of commit d0d7bdf (grt-margin15). cts-clones and
+cts-repeaters are earlier states of the tree stage on the same placement. grt-margin20 was
+stopped in its hold repair; its WNS and TNS are those that setup repair reached before it.

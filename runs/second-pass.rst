@@ -1,0 +1,107 @@
+Second pass
+===========
+
+The second pass took the synthesis of commit fd0e687 (register arrays mapped to flip-flops
+before the memory passes) through a new floorplan, power grid and clock tree. Placement runs at
+8 threads, detailed routing at 12. Figures are at ``SS_eol`` for setup and ``FF_eol`` for hold
+unless a line names another corner.
+
+Floorplan and power grid
+------------------------
+
+The stacked ring banks now keep both halos (4.32 um) between them; abutted, the router had left a
+pin of ``u_ring_bank[0]`` 48 nm from ``u_ring_bank[1]``. The M8 and M9 straps moved from a 10.8 um
+to a 5.4 um pitch. The choice came from the drop analysis of the sign-off command's own solver
+setup (its layer resistances, bench power and bump points) rerun on the routed database of run
+signoff-eco: with one layer's resistance set to zero at a time, M6 and M8 carried most of the
+drop, then M5, M7 and M9.
+
+==============================  ==========  ==========  ======================
+grid                            VDD drop    VSS drop    signal tracks taken
+==============================  ==========  ==========  ======================
+as routed (run signoff-eco)     2.089%      2.207%      none added
+M7 at a 10.8 um pitch           1.537%      2.063%      6.9% -> about 14% of M7
+M6 at 0.544 um                  1.842%      1.983%      17.5% -> 27.1% of M6
+M5 at a 2.7 um pitch            1.811%      2.150%      13.3% -> 19.6% of M5
+M9 at a 5.4 um pitch            1.705%      1.814%      none
+M8 at a 5.4 um pitch            1.757%      1.759%      none
+M8 and M9 at a 5.4 um pitch     1.505%      1.467%      none
+==============================  ==========  ==========  ======================
+
+Setting one layer's resistance to zero at a time, M6 took the drop to 1.29% and 1.25% (VDD,
+VSS), M8 to 1.35% and 1.40%, M5 to 1.50% and 1.75%, M7 to 1.67% and 1.48% and M9 to 1.64% and
+1.55%; the vias from V5 to V8 moved it by less than 0.1 point. Part of the gain of the chosen
+grid comes from the bump points: with twice the M9 straps under each 16 um pad, the
+points of power.sources double.
+
+Placement (run place-second-pass) gave +25.7 ps setup with ideal clocks, 86,788 cells, 0.5% SLVT
+and 53.2% utilization over the L.
+
+Clock tree
+----------
+
+The first tree of this pass (run cts-clones) added gate cloning to the stage: each clock gate is
+cloned until the flip-flops of every clone fit in a 40 um box, and each clone stands among its
+own flip-flops (65 gates, 90 clones; the reference crossbar's extension gates of banks 4 to 7
+went to 6 or 7 clones each, from flip-flops spread over 90 by 50 um). Its hold repair still gave
+setup back:
+
+::
+
+    SS_eol setup_worst_ps -78.8 setup_tns_ps -5377.3 hold_worst_ps 18.1
+    FF_eol setup_worst_ps 128.4 setup_tns_ps 0.0 hold_worst_ps 10.5
+
+The worst paths ran from ``m_axis_tready`` to the output register, with four hold buffers
+(110 ps at ``SS_eol``) in front of the enable's fanout. The tree itself had two long wires: the
+port buffer drove the tree builder's root buffer 154 um away (117 ps of transition at its
+input), and the net-splitting pass had put clones up to 113 um from their driver.
+
+Run cts-repeaters feeds every clock sink more than 50 um from its driver through BUFx16f
+repeaters along an L (55 repeaters), and hold repair no longer gives setup back:
+
+::
+
+    SS_eol setup_worst_ps 1.5 setup_tns_ps 0.0 hold_worst_ps -76.3
+    FF_eol setup_worst_ps 172.3 setup_tns_ps 0.0 hold_worst_ps -58.1
+
+The hold misses were scan links into leaves clocked at 645 ps against a balancing target of
+475 ps. Latency balancing had delayed a leaf buffer and, in the same pass and from the same
+measurement, leaf buffers below it, so their delays added up. Run cts-nested measures again
+before delaying a leaf whose driver chain holds another early leaf (five passes, 2,158 delay
+buffers), and leaf means then lie between 464.7 and 506.5 ps:
+
+::
+
+    SS_eol setup_worst_ps 1.3 setup_tns_ps 0.0 hold_worst_ps -10.3
+    FF_eol setup_worst_ps 173.0 setup_tns_ps 0.0 hold_worst_ps -24.5
+    clock_buffers 3750
+    cells 100116
+
+Global routing
+--------------
+
+On the tree of cts-nested, global routing had no overflow (M2 35.6%, M3 35.1% and M6 24.2% of
+the derated resources, 970,965 um of wire). The global routes moved hold at ``FF_eol`` from
+-24.5 to -81.9 ps, with 121 endpoints below zero. The worst path's capture clock shows why:
+``clkgate_clone_51`` drives 37.8 fF over 42 um to the root of its subtree (95.6 ps there at
+``FF_eol``), and the subtree's leaf net reaches its flip-flop with an 83.8 ps transition, where the
+placement estimate counts every clock wire at M5's resistance.
+
+The stage's electrical repair (20% slew margin) found 1,121 slew violations and inserted 1,970
+buffers on 1,040 nets; setup repair ended at -8.5 ps (TNS -123.4 ps, on the output register's
+``m_axis_tkeep``). Hold repair that gives no setup back was slow here: with a 20 ps margin (run
+grt-margin20) it met 8,042 endpoints and was stopped after 30 minutes in its first pass. With
+15 ps (run grt-margin15) it met 2,568 endpoints, inserted 109 buffers and took most of the
+stage's 5,588 s:
+
+::
+
+    SS_eol setup_worst_ps -16.1 setup_tns_ps -309.1 hold_worst_ps -15.3
+    FF_eol setup_worst_ps 129.7 setup_tns_ps 0.0 hold_worst_ps -49.8
+    cells 105392
+
+Two hold endpoints stay below zero at ``FF_eol``, both scan links:
+``u_compare.aln_run_bits[35]`` (-49.8 ps) and ``u_ref_crossbar.g_bank[6].window_word[83]``
+(-22.2 ps). The setup misses run from ``m_axis_tready`` to the output FIFO's word count and
+``m_axis_tkeep``. The same hold repair run alone on the global routes of the tree, without the
+electrical and setup repairs before it, inserted 1,261 buffers in ten minutes and stopped at -44.9 ps on ``u_ref_crossbar.g_bank[3].ext_word[35]``'s scan input.

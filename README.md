@@ -24,11 +24,17 @@ listed in signoff/pending with its figure. The misses are hold on the SRAM write
 the scan inputs, clock and data transitions, static drop just over 2%, two router spacings, the
 RTL comparison (a naming effect of synthesis) and one crossing item. Figures come from the RTL of
 commit 9408aae and the flow of commit c0eacf9, except where the table names another source.
-Commit fd0e687 changes synthesis so that the RTL comparison passes; it has been checked on
-the synthesized netlist and, in a CI run of commit 014f5f1, through placement only (65,598
-cells; -31.3 ps setup at SS_eol placed, from `u_extension.run_prev` to the reference crossbar's
-bank address, against +14.0 ps with the earlier synthesis), so it costs timing that the next
-layout has to recover.
+Commit fd0e687 changes synthesis so that the RTL comparison passes (65,598 cells).
+
+A second pass on that synthesis (flow of commits c01d1fb and d0d7bdf, runs/second-pass.rst)
+answers most of the misses in the flow: a gap between the stacked ring banks, M8 and M9 straps at
+twice the density (1.51% and 1.47% of drop when the grid is rebuilt on the signed-off database),
+clock gates cloned among their flip-flops, repeaters on long clock wires, a corrected latency
+balancing, scan chains that start behind their port buffers, and scan ports timed against their
+own chain's clock. It reached global routing with no overflow: placement +25.7 ps setup with ideal
+clocks, and after the tree +1.3 ps setup at SS_eol and -24.5 ps hold at FF_eol with placement
+estimates. Its hold repair at global routing did not finish within the session (runs
+grt-margin20 and grt-margin15), so the pass has no routed database and no sign-off figure yet.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
@@ -63,30 +69,35 @@ and 52,235 um2 of die.
 
 Known weaknesses, each also in signoff/pending where the sign-off command reads it:
 
-- The clock trees behind the reference crossbar's window and extension gates and the loader's
-  ring clock have split and leaf buffers up to 100 um from their gates or sinks: transitions up
-  to 284 ps at SS, the widest skew, and trunk wires on M4. The tree stage needs to build these
-  gated trees with a bound on the distance to the sinks.
+- In the signed-off layout the clock trees behind the reference crossbar's window and
+  extension gates and the loader's ring clock have split and leaf buffers up to 100 um from
+  their gates or sinks: transitions up to 284 ps at SS, the widest skew, and trunk wires on M4.
+  The second pass clones each gate until its flip-flops fit a 40 um box and repeats every clock
+  wire longer than 50 um; it is not yet routed.
+- With the second pass's tree, global-route wires move hold at FF_eol from -24.5 ps (placement
+  estimates) to -81.9 ps: a gate clone drives 37.8 fF over 42 um to the root of its subtree, and
+  the placement estimate counts every clock wire at M5's resistance. Hold repair on the
+  global-route estimates then met 2,568 endpoints at a 15 ps margin and had not finished its
+  first pass after 80 minutes.
 - The ECO on the routed database can only swap thresholds. Routing only the changed nets failed
   on the routing stage's saved guides, which miss pins on 18,714 nets (run eco-routed), and
   routing the whole design again after a full repair made the gated clock nets far worse (run
   eco-full). Hold on the SRAM write data (-7.3 ps at FF_eol), the scan inputs' hold and the data
   transitions therefore wait for the next layout, where they belong to the placement and tree
   stages' repairs.
-- The scan inputs have no hold check in the flow's functional constraints, and `scan_in[0]`
-  drives its first flip-flop without a buffer, because the chains are stitched after the ports
-  are buffered.
-- Chain 0 (reg_clk) ends on `u_reg_front.access_wdata`, a crossing's data register, and the
-  functional constraints time `scan_out[0]` against core_clk, which the crossing check rejects.
-- The two ring banks are stacked without a gap: a pin of `u_ring_bank[0]` lies 48 nm from
-  `u_ring_bank[1]`'s obstruction, a spacing violation that no routing can remove. A line end at
-  the notch is the other one left.
-- Static drop is 2.09% and 2.21% with the bumps of power.sources, against 2%.
-- The ECO stage's own stops (a swap that changes a cell's outline or pins, or leaves nets without
-  wires) have not yet been seen to fail on a bad input, and neither has the Liberty view's stop
-  on a load table that falls with load. The wire loss that the second stop guards against was
-  first caught by the final stage's check for unrouted nets (227 nets), before the swaps moved
-  to a session of their own.
+- In the signed-off layout the scan inputs have no hold check in the flow's functional
+  constraints, `scan_in[0]` drives its first flip-flop without a buffer, chain 0 (reg_clk) ends
+  on `u_reg_front.access_wdata`, a crossing's data register, with `scan_out[0]` timed against
+  core_clk, and the two ring banks are stacked without a gap, which leaves a pin of
+  `u_ring_bank[0]` 48 nm from `u_ring_bank[1]`. The second pass's flow fixes each of these; it is
+  not yet routed. A line end at the notch is the other router violation left.
+- Static drop is 2.09% and 2.21% with the bumps of power.sources, against 2%, in the signed-off
+  layout; the second pass's denser M8 and M9 straps are not yet routed.
+- The ECO stage's stop on a swap that leaves nets without wires has not yet been seen to fail on
+  a bad input, and neither has the Liberty view's stop on a load table that falls with load. The
+  wire loss that this stop guards against was first caught by the final stage's check for
+  unrouted nets (227 nets), before the swaps moved to a session of their own. The stage's stop
+  on a swap that changes a cell's outline fails on the broken case of `make eco-apply-broken`.
 - Synthesis widened two register arrays of the register file into 128-bit words, so the RTL
   comparison pairs 423 registers by the wrong names (the equivalence of the final and the
   synthesized netlist, and the bench on both netlists, pass). Commit fd0e687 maps register
@@ -122,7 +133,8 @@ placed design against the floorplan and scan targets.
 hand-off views, runs `signoff run signoff/dme.toml` in full, and then the project's own checks:
 the derate check, clock slew, skew and layers, timing at every corner fresh and aged, the SLVT
 share and utilization, the scan shift simulation of the routed netlist through every chain and
-the four-state run on it, each with a broken input that must fail. It takes several hours and
+the four-state run on it, each with a broken input that must fail, and the ECO stage's swap
+check on a swap that changes a cell's outline. It takes several hours and
 runs outside CI; use `make -k signoff` to see every miss in one run.
 
 ## Tools
@@ -139,7 +151,7 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make synth` | Yosys synthesis with the grade constants | `build/flow/synth/dme.v` |
 | `make floorplan`, `scan`, `pdn` | L-shaped die, macros, pins, taps; scan flip-flops; power grid | `build/flow/pdn/dme.odb` |
 | `make place` | timing-driven placement, scan chains by location, repair | `build/flow/place/dme.odb` |
-| `make cts` | clock trees, SRAM clock feeds, slew split, latency balancing, chains in leaf order, repair | `build/flow/cts/dme.odb` |
+| `make cts` | gate clones, clock trees, slew split, repeaters on long clock wires, SRAM clock feeds, latency balancing, chains in leaf order, repair | `build/flow/cts/dme.odb` |
 | `make grt` | pins inside the die, global routing and repair | `build/flow/grt/dme.odb` |
 | `make route` | detailed routing, antenna check, fill | `build/flow/drt/dme.odb` |
 | `make eco` | setup repair by threshold swaps on the routed database, keeping every wire | `build/flow/eco/dme.odb` |
