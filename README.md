@@ -31,10 +31,10 @@ answers most of the misses in the flow: a gap between the stacked ring banks, M8
 twice the density (1.51% and 1.47% of drop when the grid is rebuilt on the signed-off database),
 clock gates cloned among their flip-flops, repeaters on long clock wires, a corrected latency
 balancing, scan chains that start behind their port buffers, and scan ports timed against their
-own chain's clock. It reached global routing with no overflow: placement +25.7 ps setup with ideal
-clocks, and after the tree +1.3 ps setup at SS_eol and -24.5 ps hold at FF_eol with placement
-estimates. Its hold repair at global routing did not finish within the session (runs
-grt-margin20 and grt-margin15), so the pass has no routed database and no sign-off figure yet.
+own chain's clock. Placement gave +25.7 ps setup with ideal clocks, the tree +1.3 ps setup at
+SS_eol and -24.5 ps hold at FF_eol with placement estimates, and global routing no overflow,
+-16.1 ps setup and -49.8 ps hold, on two scan links (run grt-margin15). The pass has no routed
+database and no sign-off figure yet.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
