@@ -31,6 +31,7 @@ cts-repeaters              3           cts        +1.5      0           -76.3   
 cts-nested                 3           cts        +1.3      0           -24.5     not run   not run   not read
 grt-margin20               3           grt        -8.5      -123.4      stopped   0         not run   not read
 grt-margin15               3           grt        -16.1     -309.1      -49.8     0         not run   not read
+route-second-pass          3           route      stopped   stopped     stopped   0         35,631    not read
 =========================  ==========  =========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
@@ -87,3 +88,5 @@ synthesis of commit fd0e687 with the floorplan, grid, tree and scan changes of c
 (cts-nested) and the hold margin of commit d0d7bdf (grt-margin15). cts-clones and
 cts-repeaters are earlier states of the tree stage on the same placement. grt-margin20 was
 stopped in its hold repair; its WNS and TNS are those that setup repair reached before it.
+route-second-pass was stopped in its second iteration; its DRC column is the router's count
+after the first.

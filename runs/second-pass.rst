@@ -105,3 +105,25 @@ Two hold endpoints stay below zero at ``FF_eol``, both scan links:
 (-22.2 ps). The setup misses run from ``m_axis_tready`` to the output FIFO's word count and
 ``m_axis_tkeep``. The same hold repair run alone on the global routes of the tree, without the
 electrical and setup repairs before it, inserted 1,261 buffers in ten minutes and stopped at -44.9 ps on ``u_ref_crossbar.g_bank[3].ext_word[35]``'s scan input.
+
+Detailed routing
+----------------
+
+Detailed routing of grt-margin15 at 12 threads (run route-second-pass) was stopped 54 minutes in,
+at the start of its second iteration, to land the work between runs. Its first iteration left
+35,631 violations and took 25 minutes 42 seconds, against 34,044 violations in 14 minutes 51
+seconds for route-balanced, whose whole routing took 73 minutes. The pass therefore has no routed
+database, no ECO, GDS or view, and no sign-off run; the last full sign-off run is still
+signoff-eco, on the flow of commit c0eacf9.
+
+Open
+----
+
+- Detailed routing of the second pass, then its ECO, GDS, views and a full sign-off run.
+- The clock tree's estimates: the placement estimate counts every clock wire at M5's resistance,
+  and the global routes of the gate clones' nets and the gated leaf nets cost up to 57 ps of hold
+  against it at ``FF_eol``.
+- Hold repair on the global-route estimates, which gives no setup back, is slow: 80 minutes for
+  109 buffers.
+- ``m_axis_tready`` to the output FIFO's registers (-16.1 ps at global routing), which the routed
+  database's threshold swaps repaired in run eco-vt.

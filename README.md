@@ -33,8 +33,9 @@ clock gates cloned among their flip-flops, repeaters on long clock wires, a corr
 balancing, scan chains that start behind their port buffers, and scan ports timed against their
 own chain's clock. Placement gave +25.7 ps setup with ideal clocks, the tree +1.3 ps setup at
 SS_eol and -24.5 ps hold at FF_eol with placement estimates, and global routing no overflow,
--16.1 ps setup and -49.8 ps hold, on two scan links (run grt-margin15). The pass has no routed
-database and no sign-off figure yet.
+-16.1 ps setup and -49.8 ps hold, on two scan links (run grt-margin15). Its detailed routing ran
+slower than the first pass's (first iteration 26 minutes against 15) and was stopped in its
+second iteration, so the pass has no routed database and no sign-off figure yet.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
