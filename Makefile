@@ -3,7 +3,7 @@ STAGE := $(PYTHON) flow/stage.py
 # Placement and routing repeat exactly only at a fixed thread count.
 export FLOW_THREADS ?= 8
 
-.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco final views \
+.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
 	check-clocks report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
 	four-state-gate-unreset eco-apply-broken signoff-full signoff \
@@ -50,10 +50,15 @@ route: grt
 eco: route
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco
 
-# FINAL_FROM=drt streams the routing stage's database without the ECO (see flow/stage.py).
+# Hold buffers on the routed database; only the nets whose pins changed are routed again. Not
+# yet in the chain: its routing stopped on a pin without access point (runs/second-pass.rst).
+eco-hold: eco
+	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_hold
+
+# FINAL_FROM=eco_hold or FINAL_FROM=drt streams another stage's database (see flow/stage.py).
 FINAL_FROM ?= eco
 export FINAL_FROM
-final: $(if $(filter drt,$(FINAL_FROM)),route,eco)
+final: $(if $(filter drt,$(FINAL_FROM)),route,$(if $(filter eco,$(FINAL_FROM)),eco,eco-hold))
 	$(STAGE) final
 
 # HAND-OFF VIEWS

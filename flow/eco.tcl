@@ -40,15 +40,28 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap
 
+# The resizer also sizes a few cells in this sequence (two on the routed database of the second
+# pass). A new size changes the cell's outline or pins, so only changes between the L and SL
+# twins of one cell are kept; the others are counted in the report and left out.
+proc vt_twin {master} {
+  regsub {_ASAP7_75t_(L|SL)$} $master {} base
+  return $base
+}
 set swaps {}
+set dropped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $masters $name]} {
     utl::error FLW 136 "the repair added cell $name"
   }
-  if {[dict get $masters $name] ne $master} {
-    lappend swaps [list $name [dict get $masters $name] $master]
+  set old [dict get $masters $name]
+  if {$old ne $master} {
+    if {[vt_twin $old] eq [vt_twin $master]} {
+      lappend swaps [list $name $old $master]
+    } else {
+      lappend dropped [list $name $old $master]
+    }
   }
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
@@ -62,6 +75,10 @@ close $stream
 
 set stream [open $stage_dir/eco.rpt w]
 puts $stream "swaps [llength $swaps]"
+puts $stream "sizings_left_out [llength $dropped]"
+foreach change $dropped {
+  puts $stream "left_out $change"
+}
 foreach line $before {
   puts $stream "before $line"
 }

@@ -22,8 +22,9 @@ def openroad(script):
     return ["openroad", "-no_init", "-no_splash", "-exit", script]
 
 
-# The final stage streams the ECO stage's routed database. FINAL_FROM=drt streams the routing
-# stage's database instead, without the ECO; the setting is part of the stage's key.
+# The final stage streams the ECO stage's routed database. FINAL_FROM=eco_hold streams the hold
+# ECO's database (which has not yet routed through, see runs/second-pass.rst) and FINAL_FROM=drt
+# the routing stage's, without the ECO; the setting is part of the stage's key.
 FINAL_FROM = os.environ.get("FINAL_FROM") or "eco"
 
 # STAGES
@@ -94,7 +95,14 @@ STAGES = {
         "inputs": ["build/flow/drt/dme.odb", "flow/eco.tcl", "flow/eco_apply.tcl"] + CONSTRAINTS + COMMON,
         "command": openroad("flow/eco.tcl"),
         "more": [openroad("flow/eco_apply.tcl")],
-        "outputs": ["eco/dme.odb"],
+        "outputs": ["eco/dme.odb", "eco/eco.spef"],
+    },
+    "eco_hold": {
+        "inputs": ["build/flow/eco/dme.odb", "build/flow/eco/eco.spef", "build/flow/drt/drc.rpt",
+                   "flow/eco_hold.tcl", "flow/eco_hold_report.tcl"] + CONSTRAINTS + COMMON,
+        "command": openroad("flow/eco_hold.tcl"),
+        "more": [openroad("flow/eco_hold_report.tcl")],
+        "outputs": ["eco_hold/dme.odb"],
     },
     "final": {
         "inputs": [f"build/flow/{FINAL_FROM}/dme.odb", "flow/final.tcl", "flow/gds.py", "flow/power_sources.py",
@@ -161,6 +169,7 @@ STAGE_SETTINGS = {
     "grt": ["FLOW_THREADS"],
     "drt": ["FLOW_THREADS"],
     "eco": ["FLOW_THREADS"],
+    "eco_hold": ["FLOW_THREADS"],
     "final": ["FLOW_THREADS", "FINAL_FROM"],
 }
 
@@ -199,6 +208,7 @@ def run_logged(command, log, environment):
                                    stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             stream.write(line)
+            stream.flush()
             sys.stdout.write(line)
         return process.wait()
 
