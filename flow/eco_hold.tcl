@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# HOLD ECO ON THE ROUTED DATABASE
-# Hold buffers on the routed database of the ECO stage, legalized with every other cell held
-# in place, and only the nets whose pins changed routed again; every other wire stays.
+# TRANSITION AND HOLD ECO ON THE ROUTED DATABASE
+# Transition repair and hold buffers on the routed database of the ECO stage, legalized with
+# every other cell held in place, and only the nets whose pins changed routed again; every
+# other wire stays.
 # The parasitics come from the ECO stage's own extraction: extraction in this session would
 # drop the router's patches from the wires that the router keeps (run eco-routed).
 # ECO_HOLD_DB and ECO_HOLD_SPEF name another database and extraction, for a trial.
@@ -73,6 +74,9 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 global_route -start_incremental
+# Transitions first: the routed wires load some data nets far more than their global routes
+# did (run signoff-second-pass: 600 pins over the 80 ps limit at SS, up to 467 ps).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10
 
 # Only new and resized cells move in legalization.
@@ -88,7 +92,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-utl::info FLW 150 "hold repair added $added cells and resized $resized"
+utl::info FLW 150 "transition and hold repair added $added cells and resized $resized"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
