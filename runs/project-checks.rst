@@ -96,3 +96,21 @@ route-fill it stopped with::
 
 The stop on nets left without wires (``FLW-0140``) has no broken case yet: a swap made through
 the database keeps every wire, so the case would need a script of its own that removes one.
+
+The same stop also fired on a real input: on the second pass's routed database the resizer's
+vt_swap sequence sized two cells up (``NAND2x1`` to ``NAND2x2``, ``BUFx6f`` to ``BUFx12f``), and
+the swap script stopped with::
+
+    [ERROR FLW-0135] 2 swapped cells changed outline or pins, first _094608_
+
+The ECO stage now keeps only changes between the L and SL twins of a cell and lists the others
+in its report (run eco-second-pass, runs/second-pass.rst).
+
+Hold ECO
+--------
+
+The hold ECO stage (flow/eco_hold.tcl) stops on a missing violation report of the routing stage
+(``FLW-0153``), on a net of that report that the database lacks (``FLW-0154``), on antenna
+violations (``FLW-0152``) and, in its retry on a pin without access point, on a router error of
+another kind, a pin that it cannot find or a net without wires (``FLW-0156`` to ``FLW-0158``).
+None of these has been seen to fail on a bad input yet, and the retry itself has not run.

@@ -32,6 +32,10 @@ cts-nested                 3           cts        +1.3      0           -24.5   
 grt-margin20               3           grt        -8.5      -123.4      stopped   0         not run   not read
 grt-margin15               3           grt        -16.1     -309.1      -49.8     0         not run   not read
 route-second-pass          3           route      stopped   stopped     stopped   0         35,631    not read
+route-second-pass-full     3           route      not read  not read    not read  0         2 (DRT)   not read
+eco-second-pass            3           eco        +0.2      0           -39.9     0         2 (DRT)   57.2%
+eco-hold-second-pass       3           eco_hold   failed    failed      failed    0         failed    not read
+eco-hold-trial             3           eco_hold   stopped   stopped     stopped   0         stopped   not read
 =========================  ==========  =========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
@@ -90,3 +94,11 @@ cts-repeaters are earlier states of the tree stage on the same placement. grt-ma
 stopped in its hold repair; its WNS and TNS are those that setup repair reached before it.
 route-second-pass was stopped in its second iteration; its DRC column is the router's count
 after the first.
+route-second-pass-full is the same routing run to its end (2:05:55 at 12 threads), with two
+markers at one place, an M4 line end at the notch. eco-second-pass is the ECO stage of commit
+0171b6e on it (101 threshold swaps; figures on the stage's extraction). Its database is the one
+streamed and signed off in run signoff-second-pass, where the command's own figures stand
+(hold -39.9 ps at ``FF_eol`` with 81 endpoints, setup -37.1 ps at ``SS_eol`` on an output path);
+its utilization is ``make check-cells``'s figure over the L on the final database.
+eco-hold-second-pass stopped in its detailed routing on a pin without access point, and
+eco-hold-trial was stopped in the router's first iteration; "Second pass" gives both.

@@ -109,21 +109,96 @@ electrical and setup repairs before it, inserted 1,261 buffers in ten minutes an
 Detailed routing
 ----------------
 
-Detailed routing of grt-margin15 at 12 threads (run route-second-pass) was stopped 54 minutes in,
-at the start of its second iteration, to land the work between runs. Its first iteration left
-35,631 violations and took 25 minutes 42 seconds, against 34,044 violations in 14 minutes 51
-seconds for route-balanced, whose whole routing took 73 minutes. The pass therefore has no routed
-database, no ECO, GDS or view, and no sign-off run; the last full sign-off run is still
-signoff-eco, on the flow of commit c0eacf9.
+Detailed routing of grt-margin15 at 12 threads (run route-second-pass-full, the flow of commit
+95f0f7e) ran all its iterations in 2:05:55 (peak 37.2 GB) and ended with two markers, both the
+same line end::
+
+    [INFO DRT-0199]   Number of violations = 35631.   (then 8686, 7027, 568, 97, 15, 15, 2, ... 2)
+    [INFO DRT-0267] cpu time = 20:45:40, elapsed time = 02:05:55, memory = 32393.62 (MB), peak = 37157.68 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO DPL-0001] Placed 597405 filler instances.
+    drc_violations 2
+
+Iterations 0 to 3 took 23, 33, 22 and 14 minutes. The ring banks' marker of the first pass is
+gone. The one left is an M4 line end of ``net36697`` 67 nm from the notch's obstruction at
+x = 161.622 um, y = 116.2 um: the net runs from ``place36697`` (152.8, 117.2 um) west of the
+notch to ``wire44183`` (174.6, 105.3 um) below it, round the notch's corner. 826,563 um of wire
+and 1,049,874 vias, on M2 to M7.
+
+ECO
+---
+
+Threshold swaps (run eco-second-pass). The resizer's vt_swap sequence also sized two cells up
+(``NAND2x1`` to ``NAND2x2``, ``BUFx6f`` to ``BUFx12f``), and the swap check refused them
+(``FLW-0135 2 swapped cells changed outline or pins``), as it should. The ECO stage now keeps only
+changes between the L and SL twins of one cell and lists the others in its report. On the
+extracted wires::
+
+    swaps 101
+    sizings_left_out 2
+    before SS_eol setup_worst_ps -22.5 setup_tns_ps -100.3 hold_worst_ps -7.2
+    before FF_eol setup_worst_ps 142.5 setup_tns_ps 0.0 hold_worst_ps -39.9
+    after SS_eol setup_worst_ps 0.2 setup_tns_ps 0.0 hold_worst_ps -7.2
+    after FF_eol setup_worst_ps 142.5 setup_tns_ps 0.0 hold_worst_ps -39.9
+
+Hold ECO on the routed database (run eco-hold-second-pass, failed). flow/eco_hold.tcl, as in
+commit 0171b6e but without its retry, read the ECO stage's extraction (``eco.spef``; an
+extraction in the same session would drop the router's patches, which is what had broken run
+eco-routed), removed the fillers, inserted hold buffers with a 10 ps margin and no setup given
+back, legalized them with every other cell locked, removed the wires of the nets whose pins had
+changed and of the net with the routing stage's marker, and ran the detailed router on the
+database with all other wires in place::
+
+    [INFO RSZ-0046] Found 8 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    [INFO FLW-0151] 27 nets to route again
+    [INFO FLW-0155] 1 nets with a routing violation to route again
+    [ERROR DRT-1231] Pin u_encoder_core.u_compare.queue\[1\]\[121\]$_DFFE_PP_/SE does not have access point
+
+The router's first iteration still walks every tile, at the full routing's pace and memory
+(26 minutes and 40 GB at 12 threads for 28 nets, with 951 markers at 90%), and it stopped on a
+scan enable pin of a net that the ECO had not touched. The stage now clears the net of such a pin
+and starts the routing again, at most three times; that has not yet run. Until it has, the
+final stage streams the ECO stage's database (``FINAL_FROM`` stays ``eco``).
+
+A second run (eco-hold-trial, commit 5749fbc) adds transition repair ahead of the hold repair,
+after run signoff-second-pass found 600 pins over the limit: ``repair_design`` inserted 193
+buffers in 244 nets and resized 62 cells, hold repair 16 buffers, and 496 nets and the marker's
+net lost their wires. It was stopped 6 minutes into the router's first iteration, to run the
+sign-off command again with the rewritten pending list before the end of the session.
+
+Both hold repairs found fewer than ten endpoints under their 10 ps margin, where the sign-off
+command finds 81 endpoints below zero at ``FF_eol`` (run signoff-second-pass). Most of the
+difference is the loader's ``in_beat`` registers behind ``s_axis_tdata``: their input budgets
+count from the mean clock arrival, and in the flow's session, with ``SS_eol`` and ``FF_eol`` loaded
+together, the budget follows one corner's arrival (519 ps at ``SS_eol`` against 334 ps at
+``FF_eol``). The hold repair needs a session with the fast corner alone.
+
+Sign-off
+--------
+
+Run signoff-second-pass (runs/signoff.rst) on the database of eco-second-pass. Against run
+signoff-eco of the first pass: the RTL comparison, the reset crossing, static drop (1.743% and
+1.741% against 2.09% and 2.21%) and the scan port buffer now pass, and the router's markers fell
+from two to one; new or worse are output setup to ``s_axis_tready`` (-37.1 ps at ``SS_eol``),
+hold (-39.9 ps at ``FF_eol``, 81 endpoints, against -7.3 ps), clock port skew (50.7 ps against
+50), the worst clock transition (234.2 ps at TT against 130.6) and data transitions (600 pins
+over at SS against 450).
 
 Open
 ----
 
-- Detailed routing of the second pass, then its ECO, GDS, views and a full sign-off run.
-- The clock tree's estimates: the placement estimate counts every clock wire at M5's resistance,
-  and the global routes of the gate clones' nets and the gated leaf nets cost up to 57 ps of hold
-  against it at ``FF_eol``.
-- Hold repair on the global-route estimates, which gives no setup back, is slow: 80 minutes for
-  109 buffers.
-- ``m_axis_tready`` to the output FIFO's registers (-16.1 ps at global routing), which the routed
-  database's threshold swaps repaired in run eco-vt.
+- Hold on the routed database: the hold ECO's retry on a pin without access point has not yet
+  run, and its hold repair must run with the fast corner alone, so that the input budgets follow
+  that corner's clock arrival.
+- Transitions: 600 pins over 80 ps at SS on the routed wires; the transition repair of the hold
+  ECO stage has not yet routed through.
+- The clock tree: leaf buffers up to 39 um from their flip-flops behind the reference crossbar's
+  gate clones (234.2 ps of transition), trunk nets with wire on M2 to M4 (``make check-clocks``),
+  and a skew of 158.9 ps by the command's figure. The placement estimate counts every clock wire
+  at M5's resistance, and the global routes of the gate clones' nets and the gated leaf nets cost
+  up to 57 ps of hold against it at ``FF_eol``.
+- The output path from the core reset synchronizer to ``s_axis_tready`` (-37.1 ps at ``SS_eol``).
+- The notch line end of ``net36697``.
+- Detailed routing of this pass took 2:06 against 1:13 for the first pass, most of it in the
+  first four iterations.

@@ -148,3 +148,94 @@ runs after the command):
   stopped on a fractional length (fixed in commit 14df2a4).
 
 The layout picture runs/final.png is drawn by flow/layout_image.py from the final database.
+
+Run signoff-second-pass
+-----------------------
+
+``signoff run signoff/dme.toml -j 8 --record``, in full, on the second pass's routed database
+after the ECO stage's threshold swaps (run eco-second-pass, runs/second-pass.rst), streamed by
+``make final views`` with the flow of commit 0171b6e, both modes at all six corners. The first
+run of it (36 minutes) failed for two reasons: six rows of signoff/pending had nothing failing
+under them any more, and four misses had no row. Its verdict::
+
+    SIGNOFF FAIL dme (not signed off): 22 passed; failed: rtl, crossings, ir, slack, clocks, electrical; open: routing; not applicable: frozen, antenna, levels, faults, record
+
+The rows that nothing fails under, each answered by the second pass as planned: the RTL
+comparison's two rows (``registers``, ``macros``: synthesis of commit fd0e687), the reset
+crossing's chain end (``qualified/u_reg_front.access_we``: chain 0 timed against ``reg_clk``),
+static drop on both rails (M8 and M9 at a 5.4 um pitch: 1.743% on VDD and 1.741% on VSS, against
+2.09% and 2.21%), and ``scan_in[0]``'s port buffer. The new misses: output setup from the core
+reset synchronizer to ``s_axis_tready`` at SS and SS_eol, hold at SS_eol, TT, TT_eol and FF as
+well as FF_eol, clock port skew at SS and SS_eol, and transitions at more pins. signoff/pending
+was rewritten with this run's figures, and the run repeated on the same database:
+
+    SIGNOFF OPEN dme (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Setup and hold slack by corner, in ps; setup is the worse of register and output setup, and a
+miss is in bold, with the endpoints that miss and their sum:
+
+=========  =====================  ===========================  =================  =========================
+corner     func setup             func hold                    scan_shift setup   scan_shift hold
+=========  =====================  ===========================  =================  =========================
+SS         **-12.8** (1, -12.8)   +13.2                        +6,567             +13.2
+SS_eol     **-37.1** (1, -37.1)   **-7.2** (2, -14.2)          +6,550             **-7.2** (2, -14.2)
+TT         +140.1                 **-14.7** (1, -14.7)         +6,676             **-14.7** (1, -14.7)
+TT_eol     +123.2                 **-29.8** (72, -423.4)       +6,664             **-29.8** (3, -45.4)
+FF         +202.3                 **-27.9** (68, -222.1)       +6,736             **-27.9** (2, -32.1)
+FF_eol     +185.1                 **-39.9** (81, -1,217.0)     +6,727             **-39.9** (7, -82.6)
+=========  =====================  ===========================  =================  =========================
+
+Register-to-register setup passes at every corner (+5.5 ps at SS_eol, +48.4 ps at SS); the two
+setup misses are one output path, ``u_core_reset_sync.second`` to ``s_axis_tready`` through
+twelve buffers across the die, which the flow's own extraction read as met. The worst hold path
+is the scan link from ``u_ref_crossbar.raw_cand_pos[5]`` into ``u_compare.aln_run_bits[35]``'s
+scan input, whose gate-clone capture clock arrives late; most of the other hold misses in the
+functional mode are the loader's ``in_beat`` registers behind ``s_axis_tdata`` (-18.0 ps at
+FF_eol). Their input budgets count from the mean clock arrival, which at FF_eol is 334 ps against
+519 ps at SS_eol, and the flow's hold repair runs in one session with both corners loaded, where
+the budgets follow one corner's arrival: the flow saw 9 endpoints under its 10 ps margin where
+the command, one corner at a time, finds 81 below zero.
+
+Other figures of the run (the command's own): DRC no marker in the 258 rules judged (100,302
+markers in rules that stock blocks break too), one router marker (the notch line end), LVS no
+short and no open over 98,820 nets, static drop 1.743% on VDD and 1.741% on VSS (12.2 mV, at
+``clkbuf_sram_15_1``), power 116.6 mW at TT on the bench's workload (86.6 mW in the SRAMs), clock
+skew 158.9 ps, worst clock transition 234.2 ps at TT (77 of 9,691 clock pins over 50 ps), 600
+pins over the 80 ps transition limit at SS (worst 467 ps), 97,222 placed cells, 826,564 um of
+wire and 1,049,874 vias. runs/signoff.csv holds the 20 figures that the command recorded.
+
+Excerpts of the command's lines (first run)::
+
+    fail output_setup/func/SS_eol: -0.037109 ns (at least 0), u_core_reset_sync.second$_DFF_PN1_/QN to s_axis_tready; 1 of 116 endpoints miss, by 0.03711 ns in all
+    fail hold/func/FF_eol: -0.039934 ns (at least 0), u_encoder_core.u_ref_crossbar.raw_cand_pos[5]$_DFFE_PP_/QN to u_encoder_core.u_compare.aln_run_bits[35]$_DFF_P_/SI; 81 of 21187 endpoints miss, by 1.217 ns in all
+    fail port_skew/func/SS_eol/core_clk: 0.05066 ns (at most 0.05), u_out_fifo.marker_head[2]$_SDFFE_PP0P_/CLK at 0.4682, mean 0.5189; 4 of 186 port registers over
+    fail slew/func/TT: 234.21 ps (at most 50), u_encoder_core.u_ref_crossbar.g_bank[1].ext_word[34]$_DFF_P_/CLK; 77 of 9691 pins over
+    fail slew/func/SS: 600 pins over; worst u_encoder_core.u_ref_crossbar.g_bank[0].window_word[44]$_DFF_P_/D 0.4674 ns (at most 0.08)
+    pass drop/VDD | 1.743 % (at most 2), 12.2 mV at clkbuf_sram_15_1 (131.49, 85.05)
+    fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: net36697 and obstruction
+
+The worst clock transition sits on the leaf net of ``clkbuf_3_1__f_clknet_gate_clone_47``, a
+BUFx24 that drives seven of ``g_bank[1]``'s extension flip-flops up to 39 um away: the
+transition is the same at every corner (235.8 ps at FF, 234.2 ps at TT), so the wire sets it.
+The tree's repeaters act only on sinks more than 50 um from their driver.
+
+The project's own checks on the same database (the checks that ``make signoff`` runs after the
+command, run as ``make -k`` and, for check-cells and check-clocks, as their scripts directly):
+
+- ``check-derates`` (its stage was up to date: it passed when it ran on this synthesis),
+  ``check-cells`` (SLVT 1.4%, 1,367 of 97,222 cells; utilization 57.2% over
+  the L), ``scan-shift`` through all eight chains and its broken-chain case,
+  ``four-state-gate`` with its unreset case, and ``eco-apply-broken`` passed.
+- ``report-timing`` failed, and agrees with the command in the functional mode at every corner,
+  TNS and failing endpoints included (setup -37.1 ps at SS_eol on ``s_axis_tready``, hold
+  -39.9 ps at FF_eol, 81 endpoints, -1,217.0 ps). In the scan_shift mode it finds no miss (hold
+  +6.4 ps at FF_eol), where the command reads -39.9 ps on the scan link into
+  ``u_compare.aln_run_bits[35]``: the two time the shift mode's scan paths differently, and the
+  difference is not yet traced.
+- ``check-clocks`` failed: 159 clock pins over 50 ps at SS (worst 235.4 ps at
+  ``g_bank[1].ext_word[34]``'s clock pin), a spread of 174.2 ps at SS_eol from
+  ``u_ref_bank[0]``'s clock pin to the same flip-flop and 155.4 ps at FF, and 99 trunk nets with
+  wire below M5 beyond pin access, up to 65.1 um (``clknet_sram_15_1``: 11.7 um on M2, 22.2 on M3,
+  31.1 on M4).
+
+The layout picture runs/final.png is drawn by flow/layout_image.py from the final database.

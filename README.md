@@ -19,23 +19,22 @@ and the review table are in doc/. Run records and the table of runs are in runs/
 
 Not signed off. The whole flow runs from the RTL to a routed, filled database, its GDS and the
 hand-off views, and `signoff run signoff/dme.toml` has been run in full on it, both modes at all
-six corners (run signoff-eco, runs/signoff.rst). Its verdict is SIGNOFF OPEN: every miss is
-listed in signoff/pending with its figure. The misses are hold on the SRAM write data and on
-the scan inputs, clock and data transitions, static drop just over 2%, two router spacings, the
-RTL comparison (a naming effect of synthesis) and one crossing item. Figures come from the RTL of
-commit 9408aae and the flow of commit c0eacf9, except where the table names another source.
-Commit fd0e687 changes synthesis so that the RTL comparison passes (65,598 cells).
+six corners. The figures below come from the second pass (runs/second-pass.rst): the RTL of
+commit 9408aae with the synthesis of commit fd0e687, placed and routed by the flow of commit
+0171b6e, and signed off in run signoff-second-pass (runs/signoff.rst), whose verdict is
+SIGNOFF OPEN (25 checks passed; open: routing, slack, clocks, electrical). Every miss is listed in signoff/pending with its figure: hold (-39.9 ps at
+FF_eol, 81 endpoints, mostly the loader's input registers and one scan link), one output path to
+`s_axis_tready` (-37.1 ps at SS_eol), clock transitions (234.2 ps against 50 on 77 clock pins)
+and port skew (50.7 ps against 50), data transitions (600 pins over 80 ps at SS) and one router
+marker at the notch. Against the first pass's sign-off (run signoff-eco), the RTL comparison,
+the reset crossing, the scan port buffer and static drop (1.74% against 2.09% and 2.21%) now
+pass; hold, clock transitions and data transitions are worse.
 
-A second pass on that synthesis (flow of commits c01d1fb and d0d7bdf, runs/second-pass.rst)
-answers most of the misses in the flow: a gap between the stacked ring banks, M8 and M9 straps at
-twice the density (1.51% and 1.47% of drop when the grid is rebuilt on the signed-off database),
-clock gates cloned among their flip-flops, repeaters on long clock wires, a corrected latency
-balancing, scan chains that start behind their port buffers, and scan ports timed against their
-own chain's clock. Placement gave +25.7 ps setup with ideal clocks, the tree +1.3 ps setup at
-SS_eol and -24.5 ps hold at FF_eol with placement estimates, and global routing no overflow,
--16.1 ps setup and -49.8 ps hold, on two scan links (run grt-margin15). Its detailed routing ran
-slower than the first pass's (first iteration 26 minutes against 15) and was stopped in its
-second iteration, so the pass has no routed database and no sign-off figure yet.
+The ECO on the routed database swaps thresholds (setup). A second ECO stage for transitions and
+hold (`make eco-hold`, flow/eco_hold.tcl) inserts buffers and routes only the changed nets; its
+first run stopped in the router on a pin without access point on an untouched net, the stage now
+clears such a net and routes again, and that has not yet run, so the final stage still streams
+the threshold-swap ECO's database.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
@@ -45,23 +44,23 @@ the routed block is the whole block's timing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| function | every bench run passes on the RTL | 16 of 16 items, 12 runs; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | run signoff-eco |
-| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | run signoff-eco |
-| mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 80.0%); survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | run signoff-eco |
+| function | every bench run passes on the RTL | 16 of 16 items, 12 runs; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | run signoff-second-pass |
+| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | run signoff-second-pass |
+| mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 80.0%); survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | run signoff-second-pass |
 | throughput, 8 KB target | 3,000 cycles at 4 positions (4,000 at 3) | 2,753 cycles at 3 (2,064 scaled to 4) | bench `FIGURE target_cycles` |
-| cells | about 50,000 (ceiling 100,000) | 65,458 synthesized, 92,571 placed cells (100,900 instances with taps and clock buffers) | run signoff-eco |
-| setup, functional mode | 0 ps at every corner | +6.0 ps at SS_eol, +40.3 ps at SS, +119.8 ps at TT_eol, +175.6 ps at FF_eol, no failing endpoint | run signoff-eco |
-| hold, functional mode | 0 ps at every corner | -7.3 ps at FF_eol (49 endpoints on SRAM write data), +0.6 ps at FF, +7.5 ps at TT_eol, +20.5 ps at SS_eol | run signoff-eco |
-| hold, scan shift | 0 ps | -39.0 ps at SS_eol on 2 scan-in paths, 51 endpoints at FF_eol | run signoff-eco |
-| clock skew | 80 ps | 101.9 ps over the clock pins (the command's figure); own check 134.1 ps at SS_eol including SRAM clock pins | run signoff-eco, `make check-clocks` |
-| clock transition | 50 ps | 130.6 ps at TT on 26 clock pins; own check finds 139 pins over 50 ps at SS, worst 283.9 ps | run signoff-eco, `make check-clocks` |
-| clock layers | trunk on M5 to M7 | trunk nets with up to 58.4 um on M4 and below beyond pin access | `make check-clocks` |
-| SLVT share | at most 25% | 1.3% (1,166 of 92,571 cells) | `make check-cells` |
-| signal layers | M1 to M7 | routed on M2 to M7 | run signoff-eco |
-| static drop per rail | 2% | 2.09% VDD, 2.21% VSS at 113.4 mW (TT, bench workload) | run signoff-eco |
-| utilization over the L | 50% at the start | 56.4% over the L (cells, taps and macros) | `make check-cells` |
-| DRC, LVS | no error beyond a stock block's | DRC clean beyond the rules that stock blocks break too, in the 146 of 726 windows that the deck drew; LVS clean (no open or short over 94,169 nets); the router left 3 violations, 2 of which the command reads | run signoff-eco |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN | run signoff-eco |
+| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 97,222 placed cells (60,754 logic cells by the command's count) | run signoff-second-pass |
+| setup, functional mode | 0 ps at every corner | -37.1 ps at SS_eol and -12.8 ps at SS on one output path (`s_axis_tready`); register paths +5.5 ps at SS_eol, +48.4 ps at SS; +123.2 ps at TT_eol, +185.1 ps at FF_eol | run signoff-second-pass |
+| hold, functional mode | 0 ps at every corner | -39.9 ps at FF_eol (81 endpoints, -1,217 ps), -27.9 ps at FF, -29.8 ps at TT_eol, -14.7 ps at TT, -7.2 ps at SS_eol, +13.2 ps at SS | run signoff-second-pass |
+| hold, scan shift | 0 ps | -39.9 ps at FF_eol (7 endpoints), the same scan link | run signoff-second-pass |
+| clock skew | 80 ps | 158.9 ps (the command's figure); own check 174.2 ps at SS_eol including SRAM clock pins; port skew 50.7 ps against 50 | run signoff-second-pass, `make check-clocks` |
+| clock transition | 50 ps | 234.2 ps at TT on 77 clock pins; own check finds 159 pins over 50 ps at SS, worst 235.4 ps | run signoff-second-pass, `make check-clocks` |
+| clock layers | trunk on M5 to M7 | 99 trunk nets with wire on M4 and below beyond pin access, up to 65.1 um | `make check-clocks` |
+| SLVT share | at most 25% | 1.4% (1,367 of 97,222 cells) | `make check-cells` |
+| signal layers | M1 to M7 | routed on M2 to M7 | run signoff-second-pass |
+| static drop per rail | 2% | 1.743% VDD, 1.741% VSS at 116.6 mW (TT, bench workload) | run signoff-second-pass |
+| utilization over the L | 50% at the start | 57.2% over the L (cells, taps and macros) | `make check-cells` |
+| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged (100,302 in rules that stock blocks break too); LVS no open or short over 98,820 nets; one router marker at the notch | run signoff-second-pass |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | run signoff-second-pass |
 
 The outline that 50% utilization over the L gives from the measured area (8,699 um2 of cells
 with scan twins and 16,152 um2 of macros, 49,702 um2 of core) is a 323.244 x 215.460 um
@@ -70,40 +69,39 @@ and 52,235 um2 of die.
 
 Known weaknesses, each also in signoff/pending where the sign-off command reads it:
 
-- In the signed-off layout the clock trees behind the reference crossbar's window and
-  extension gates and the loader's ring clock have split and leaf buffers up to 100 um from
-  their gates or sinks: transitions up to 284 ps at SS, the widest skew, and trunk wires on M4.
-  The second pass clones each gate until its flip-flops fit a 40 um box and repeats every clock
-  wire longer than 50 um; it is not yet routed.
-- With the second pass's tree, global-route wires move hold at FF_eol from -24.5 ps (placement
-  estimates) to -81.9 ps: a gate clone drives 37.8 fF over 42 um to the root of its subtree, and
-  the placement estimate counts every clock wire at M5's resistance. Hold repair on the
-  global-route estimates then met 2,568 endpoints at a 15 ps margin and had not finished its
-  first pass after 80 minutes.
-- The ECO on the routed database can only swap thresholds. Routing only the changed nets failed
-  on the routing stage's saved guides, which miss pins on 18,714 nets (run eco-routed), and
-  routing the whole design again after a full repair made the gated clock nets far worse (run
-  eco-full). Hold on the SRAM write data (-7.3 ps at FF_eol), the scan inputs' hold and the data
-  transitions therefore wait for the next layout, where they belong to the placement and tree
-  stages' repairs.
-- In the signed-off layout the scan inputs have no hold check in the flow's functional
-  constraints, `scan_in[0]` drives its first flip-flop without a buffer, chain 0 (reg_clk) ends
-  on `u_reg_front.access_wdata`, a crossing's data register, with `scan_out[0]` timed against
-  core_clk, and the two ring banks are stacked without a gap, which leaves a pin of
-  `u_ring_bank[0]` 48 nm from `u_ring_bank[1]`. The second pass's flow fixes each of these; it is
-  not yet routed. A line end at the notch is the other router violation left.
-- Static drop is 2.09% and 2.21% with the bumps of power.sources, against 2%, in the signed-off
-  layout; the second pass's denser M8 and M9 straps are not yet routed.
+- The clock tree of the second pass still has leaf buffers up to 39 um from their flip-flops
+  behind the reference crossbar's gate clones (234.2 ps of transition at every corner, which the
+  wire sets), 99 trunk nets with wire on M2 to M4 beyond pin access, and a skew of 158.9 ps by
+  the command's figure. The repeaters act only beyond 50 um, and the placement estimate counts
+  every clock wire at M5's resistance; the global routes of the gate clones' nets and gated leaf
+  nets cost up to 57 ps of hold against it at FF_eol.
+- The flow's hold repairs run with SS_eol and FF_eol loaded in one session, where the input
+  budgets, which count from the mean clock arrival, follow one corner's arrival (519 ps at SS_eol
+  against 334 ps at FF_eol). The hold ECO therefore saw 9 endpoints under its 10 ps margin where
+  the command, one corner at a time, finds 81 below zero at FF_eol, most of them the loader's
+  `in_beat` registers behind `s_axis_tdata`. The worst miss (-39.9 ps) is a scan link into
+  `u_compare.aln_run_bits[35]` behind a late gate-clone clock.
+- The transition and hold ECO (`make eco-hold`) routes only the changed nets, but the router's
+  first iteration still walks every tile at the full routing's pace and memory (26 minutes and
+  40 GB at 12 threads), and its first run stopped on a pin without access point on a net that
+  the ECO had not touched (DRT-1231). Its retry on such a pin has not yet run. Until it routes
+  through, hold and data transitions (600 pins over 80 ps at SS, worst 467 ps, although global
+  routing repaired with a 20% slew margin) stay as routed.
+- The output path from the core reset synchronizer to `s_axis_tready` misses setup by 37.1 ps at
+  SS_eol through twelve buffers across the die; the flow's own extraction read it as met.
+- One router marker is left: an M4 line end of `net36697` 67 nm from the notch's obstruction,
+  where the net turns round the notch's corner.
+- Detailed routing of the second pass took 2:06 at 12 threads and 37 GB, against 1:13 for the
+  first pass, most of it in the first four iterations.
 - The ECO stage's stop on a swap that leaves nets without wires has not yet been seen to fail on
   a bad input, and neither has the Liberty view's stop on a load table that falls with load. The
   wire loss that this stop guards against was first caught by the final stage's check for
   unrouted nets (227 nets), before the swaps moved to a session of their own. The stage's stop
   on a swap that changes a cell's outline fails on the broken case of `make eco-apply-broken`.
-- Synthesis widened two register arrays of the register file into 128-bit words, so the RTL
-  comparison pairs 423 registers by the wrong names (the equivalence of the final and the
-  synthesized netlist, and the bench on both netlists, pass). Commit fd0e687 maps register
-  arrays to flip-flops before the memory passes and keeps state encodings and equal registers
-  apart; on the synthesized netlist the comparison then passes, for 140 more cells.
+- Synthesis of the frozen RTL before commit fd0e687 widened two register arrays of the register
+  file into 128-bit words, so the RTL comparison paired registers by the wrong names. Commit
+  fd0e687 maps register arrays to flip-flops before the memory passes; the comparison passes in
+  run signoff-second-pass.
 - The cell count is 31% over the planned 50,000 at synthesis, and about 100,000 instances after
   clock tree and repair (DR-19).
 - At `POSITIONS` 3 the selector's hold path cannot act (DR-18). Mutant 110 (`u_regfile.performed`
@@ -156,7 +154,8 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make grt` | pins inside the die, global routing and repair | `build/flow/grt/dme.odb` |
 | `make route` | detailed routing, antenna check, fill | `build/flow/drt/dme.odb` |
 | `make eco` | setup repair by threshold swaps on the routed database, keeping every wire | `build/flow/eco/dme.odb` |
-| `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=drt` streams the routed database without the ECO | `build/flow/final/dme.odb`, `dme.gds` |
+| `make eco-hold` | transition repair and hold buffers on the routed database, routing only the changed nets (not yet routed through; not in the chain) | `build/flow/eco_hold/dme.odb` |
+| `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=drt` streams the routed database without the ECO, `FINAL_FROM=eco_hold` the hold ECO's | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS, netlists, SPEF per process, SDC | `build/flow/views/` |
 
 The Liberty model is derived at `SS_eol`, because OpenROAD's model writer leaves the SDC's
