@@ -189,9 +189,9 @@ Register-to-register setup passes at every corner (+5.5 ps at SS_eol, +48.4 ps a
 setup misses are one output path, ``u_core_reset_sync.second`` to ``s_axis_tready`` through
 twelve buffers across the die, which the flow's own extraction read as met. The worst hold path
 is the scan link from ``u_ref_crossbar.raw_cand_pos[5]`` into ``u_compare.aln_run_bits[35]``'s
-scan input, whose gate-clone capture clock arrives late; most of the other hold misses in the
-functional mode are the loader's ``in_beat`` registers behind ``s_axis_tdata`` (-18.0 ps at
-FF_eol). Their input budgets count from the mean clock arrival, which at FF_eol is 334 ps against
+scan input, whose gate-clone capture clock arrives late; 74 of the 81 hold misses at FF_eol in
+the functional mode are the loader's ``in_beat`` registers behind ``s_axis_tdata`` (-18.0 ps at
+worst, counted from the command's timing table). Their input budgets count from the mean clock arrival, which at FF_eol is 334 ps against
 519 ps at SS_eol, and the flow's hold repair runs in one session with both corners loaded, where
 the budgets follow one corner's arrival: the flow saw 9 endpoints under its 10 ps margin where
 the command, one corner at a time, finds 81 below zero.

@@ -22,8 +22,9 @@ hand-off views, and `signoff run signoff/dme.toml` has been run in full on it, b
 six corners. The figures below come from the second pass (runs/second-pass.rst): the RTL of
 commit 9408aae with the synthesis of commit fd0e687, placed and routed by the flow of commit
 0171b6e, and signed off in run signoff-second-pass (runs/signoff.rst), whose verdict is
-SIGNOFF OPEN (25 checks passed; open: routing, slack, clocks, electrical). Every miss is listed in signoff/pending with its figure: hold (-39.9 ps at
-FF_eol, 81 endpoints, mostly the loader's input registers and one scan link), one output path to
+SIGNOFF OPEN (25 checks passed; open: routing, slack, clocks, electrical). Every miss is listed
+in signoff/pending with its figure: hold (-39.9 ps at FF_eol, 81 endpoints, 74 of them the
+loader's input registers, the worst a scan link), one output path to
 `s_axis_tready` (-37.1 ps at SS_eol), clock transitions (234.2 ps against 50 on 77 clock pins)
 and port skew (50.7 ps against 50), data transitions (600 pins over 80 ps at SS) and one router
 marker at the notch. Against the first pass's sign-off (run signoff-eco), the RTL comparison,
