@@ -168,11 +168,69 @@ net lost their wires. It was stopped 6 minutes into the router's first iteration
 sign-off command again with the rewritten pending list before the end of the session.
 
 Both hold repairs found fewer than ten endpoints under their 10 ps margin, where the sign-off
-command finds 81 endpoints below zero at ``FF_eol`` (run signoff-second-pass). Most of the
-difference is the loader's ``in_beat`` registers behind ``s_axis_tdata``: their input budgets
-count from the mean clock arrival, and in the flow's session, with ``SS_eol`` and ``FF_eol`` loaded
-together, the budget follows one corner's arrival (519 ps at ``SS_eol`` against 334 ps at
-``FF_eol``). The hold repair needs a session with the fast corner alone.
+command finds 81 endpoints below zero at ``FF_eol`` (run signoff-second-pass). The cause is the
+register that the port budgets count from. ``at_mean_arrival`` takes the clock pin of one
+register near the mean clock arrival, and which register that is depends on the session. In the
+flow's session, with ``SS_eol`` and ``FF_eol`` loaded on the ECO stage's extraction, it was
+``u_ref_crossbar.g_bank[1].window_word[112]``, clocked at 341.4 ps at ``FF_eol`` (mean 334.4 ps)
+but at 622.2 ps at ``SS_eol`` (mean 518.9 ps); with ``FF_eol`` alone it was
+``u_loader.ref_wdata[13]`` (331.3 ps); the sign-off command, one corner at a time on its own
+extraction, took ``u_ref_crossbar.g_bank[7].window_word[114]`` at ``FF_eol`` (304.9 ps). So the
+hold of ``s_axis_tdata[55]`` into ``u_loader.in_beat[55]`` reads +18.4 ps in the flow and -18.0 ps
+in run signoff-second-pass, and the setup of ``s_axis_tready`` +19.8 ps against -37.1 ps. An
+earlier reading of this record, that the budget follows one corner's arrival, was wrong: the
+register differs, not the corner.
+
+Hold ECO with port margins
+--------------------------
+
+flow/eco_hold.tcl now works on the routed database of the ECO stage with these margins, in its
+two-corner session: registers that an input reaches within 40 ps of a hold miss at ``FF_eol``
+get 40 ps more hold uncertainty, and the cells on output paths within 60 ps of a setup miss at
+``SS_eol`` take their SLVT twins, which keep the outline and pins, so their wires stay. Then
+transition repair, hold repair with a 10 ps margin and no setup given back, legalization of the
+new and resized cells with every other cell locked and one site of padding on each side, and
+the detailed router on the nets whose pins changed, with all other wires in place. On the
+database of eco-second-pass every run so far repaired the same way::
+
+    [INFO FLW-0160] 80 registers behind inputs get 40 ps more hold uncertainty
+    [INFO FLW-0161] 1 output paths within 60 ps of a setup miss: 14 cells take their SLVT twins
+    [INFO RSZ-0034] Found 245 slew violations.
+    [INFO RSZ-0039] Resized 62 instances.
+    [INFO RSZ-0038] Inserted 193 buffers in 244 nets.
+    [INFO RSZ-0046] Found 166 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 591 hold buffers.
+    [INFO FLW-0151] 1506 nets to route again
+
+The hold repair took the worst hold at ``FF_eol`` from -39.9 ps to +10.1 ps on its own
+estimate (margins included); legalization moved no cell more than 17.6 um. Without the padding
+(run eco-hold-margins) 1,495 nets were to route again.
+
+The detailed router stopped on pins without access point, each on a scan pin (SE or SI) of a
+routed flip-flop whose net the ECO had not touched, when an iteration ripped that net up:
+
+==========================  =====================================================================
+run                         router
+==========================  =====================================================================
+eco-hold-margins            first attempt stopped 18 minutes into iteration 0 on
+                            ``u_compare.queue[1][121]/SE``; its net cleared, the second attempt
+                            reached 9,220 and 5,555 markers after iterations 0 and 1 and stopped
+                            in iteration 2 on ``u_encoder.g_entry[1].entry[74]/SI`` and
+                            ``g_buffer[1].u_literal_buffer.storage[2][49]/SE``; stopped, since the
+                            retry then cleared only the last pin that the log named
+eco-hold-padding            with one site of padding round the new cells: the same pin as above,
+                            in iteration 0; stopped
+eco-hold-precleared         the three pins' nets cleared ahead of the router: 5,323 and 1,380
+                            markers after iterations 0 and 1 (27 and 24 minutes), then a stop in
+                            iteration 2 on ``u_loader.g_buffer[1].stored[23]/SI`` and
+                            ``g_bank[4].window_word[0]/SI``; stopped
+==========================  =====================================================================
+
+A net routed afresh gets its access points (the cleared nets routed in iteration 0 without a
+stop), so the stage now also clears every net on a scan pin ahead of the router; the retry
+clears the nets of all pins that the log names, at most five times.
+
+@@ECO_HOLD_RESULT@@
 
 Sign-off
 --------
