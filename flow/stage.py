@@ -23,8 +23,8 @@ def openroad(script):
 
 
 # The final stage streams the ECO stage's routed database. FINAL_FROM=eco_hold streams the hold
-# ECO's database (which has not yet routed through, see runs/second-pass.rst) and FINAL_FROM=drt
-# the routing stage's, without the ECO; the setting is part of the stage's key.
+# ECO's database (which routes through but costs setup, see runs/second-pass.rst) and
+# FINAL_FROM=drt the routing stage's, without the ECO; the setting is part of the stage's key.
 FINAL_FROM = os.environ.get("FINAL_FROM") or "eco"
 
 # STAGES

@@ -36,6 +36,10 @@ route-second-pass-full     3           route      not read  not read    not read
 eco-second-pass            3           eco        +0.2      0           -39.9     0         2 (DRT)   57.2%
 eco-hold-second-pass       3           eco_hold   failed    failed      failed    0         failed    not read
 eco-hold-trial             3           eco_hold   stopped   stopped     stopped   0         stopped   not read
+eco-hold-margins           3           eco_hold   stopped   stopped     stopped   0         stopped   not read
+eco-hold-padding           3           eco_hold   stopped   stopped     stopped   0         stopped   not read
+eco-hold-precleared        3           eco_hold   stopped   stopped     stopped   0         stopped   not read
+eco-hold-scan-nets         3           eco_hold   -55.4     -640.8      +10.1     0         2 (DRT)   not read
 =========================  ==========  =========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
@@ -102,3 +106,8 @@ streamed and signed off in run signoff-second-pass, where the command's own figu
 its utilization is ``make check-cells``'s figure over the L on the final database.
 eco-hold-second-pass stopped in its detailed routing on a pin without access point, and
 eco-hold-trial was stopped in the router's first iteration; "Second pass" gives both.
+eco-hold-margins, eco-hold-padding and eco-hold-precleared are the hold ECO with port margins
+(commit 7007e75 and its earlier states), stopped after the router's stops on scan pins without
+access point; eco-hold-scan-nets routed through, and its WNS, TNS and hold are the stage's own
+extraction (setup at ``SS_eol``, hold at ``FF_eol``). Its database is not streamed, since setup
+fell; "Second pass" gives all four.

@@ -230,7 +230,30 @@ A net routed afresh gets its access points (the cleared nets routed in iteration
 stop), so the stage now also clears every net on a scan pin ahead of the router; the retry
 clears the nets of all pins that the log names, at most five times.
 
-@@ECO_HOLD_RESULT@@
+Run eco-hold-scan-nets (the stage of commit 7007e75) cleared those three pins' nets and all
+10,469 nets on scan pins ahead of the router, with the 1,506 changed nets and the notch's net.
+The router ran through without a stop in 1:38:12 at 12 threads (peak 41.9 GB): 17,848 markers
+after iteration 0, then 2,257, 1,793, 118, 55, 8 and 8, and 2 from iteration 7 to the end, the same M4 line end of ``net36697`` at the notch, which the net's new route repeats. No
+antenna violation. On the stage's own extraction, in a session of its own::
+
+    before SS_eol setup_worst_ps 0.2 setup_tns_ps 0.0 hold_worst_ps -7.2
+    before FF_eol setup_worst_ps 142.5 setup_tns_ps 0.0 hold_worst_ps -39.9
+    after SS_eol setup_worst_ps -55.4 setup_tns_ps -640.8 hold_worst_ps 27.8
+    after FF_eol setup_worst_ps 143.1 setup_tns_ps 0.0 hold_worst_ps 10.1
+
+Hold now meets its margin at both corners, but setup at ``SS_eol`` fell from +0.2 ps to
+-55.4 ps. The worst paths, from ``u_ref_crossbar.raw_cand_pos[34]`` to
+``u_compare.aln_match_bits[*]``, now run through the transition repair's new buffers
+(``wire61357``, a BUFx2 with a 59.7 ps output transition, ``wire61356`` and ``wire61263``). The
+session had no estimated parasitics for the new nets (``EST-0027``: the resizer fell back on
+wire-load models), so the transition repair chose its buffers blind to the wires, and no setup
+repair followed it. The worst data transitions were not repaired either: 145 pins over 80 ps on
+this extraction, the worst 415 ps at ``g_bank[0].window_word[44]/D``. The final stage therefore
+still streams the threshold-swap ECO's database (``FINAL_FROM`` stays ``eco``). The next run of
+the stage needs parasitics of the global routes for the new nets (``estimate_parasitics
+-global_routing`` after the incremental global route) and a setup repair after the hold repair.
+
+@@ECO_HOLD_SIGNOFF@@
 
 Sign-off
 --------

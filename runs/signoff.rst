@@ -191,10 +191,13 @@ twelve buffers across the die, which the flow's own extraction read as met. The 
 is the scan link from ``u_ref_crossbar.raw_cand_pos[5]`` into ``u_compare.aln_run_bits[35]``'s
 scan input, whose gate-clone capture clock arrives late; 74 of the 81 hold misses at FF_eol in
 the functional mode are the loader's ``in_beat`` registers behind ``s_axis_tdata`` (-18.0 ps at
-worst, counted from the command's timing table). Their input budgets count from the mean clock arrival, which at FF_eol is 334 ps against
-519 ps at SS_eol, and the flow's hold repair runs in one session with both corners loaded, where
-the budgets follow one corner's arrival: the flow saw 9 endpoints under its 10 ps margin where
-the command, one corner at a time, finds 81 below zero.
+worst, counted from the command's timing table). Their input budgets count from the clock pin
+of one register near the mean clock arrival, and the flow's two-corner session took another
+register than the command did (``g_bank[1].window_word[112]`` at 341.4 ps against
+``g_bank[7].window_word[114]`` at 304.9 ps at FF_eol): the flow saw 9 endpoints under its 10 ps
+margin where the command finds 81 below zero. (This record first gave the cause as the budget
+following one corner's arrival; runs/second-pass.rst, section "ECO", has the corrected
+reading.)
 
 Other figures of the run (the command's own): DRC no marker in the 258 rules judged (100,302
 markers in rules that stock blocks break too), one router marker (the notch line end), LVS no

@@ -32,10 +32,14 @@ the reset crossing, the scan port buffer and static drop (1.74% against 2.09% an
 pass; hold, clock transitions and data transitions are worse.
 
 The ECO on the routed database swaps thresholds (setup). A second ECO stage for transitions and
-hold (`make eco-hold`, flow/eco_hold.tcl) inserts buffers and routes only the changed nets; its
-first run stopped in the router on a pin without access point on an untouched net, the stage now
-clears such a net and routes again, and that has not yet run, so the final stage still streams
-the threshold-swap ECO's database.
+hold (`make eco-hold`, flow/eco_hold.tcl) inserts buffers, with margins on the port paths for
+the register that the port budgets count from, and routes only the changed nets.
+Its run eco-hold-scan-nets (commit 7007e75, runs/second-pass.rst) routed through after every
+net on a scan pin was routed afresh (the router had stopped on scan pins without access point
+in three earlier runs), and on its own extraction met hold at FF_eol (-39.9 to +10.1 ps), but
+setup at SS_eol fell from +0.2 to -55.4 ps through the transition repair's new buffers, and the
+worst data transitions stayed. The final stage therefore still streams the threshold-swap ECO's
+database, and the figures below are those of run signoff-second-pass.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
@@ -76,22 +80,28 @@ Known weaknesses, each also in signoff/pending where the sign-off command reads 
   the command's figure. The repeaters act only beyond 50 um, and the placement estimate counts
   every clock wire at M5's resistance; the global routes of the gate clones' nets and gated leaf
   nets cost up to 57 ps of hold against it at FF_eol.
-- The flow's hold repairs run with SS_eol and FF_eol loaded in one session, where the input
-  budgets, which count from the mean clock arrival, follow one corner's arrival (519 ps at SS_eol
-  against 334 ps at FF_eol). The hold ECO therefore saw 9 endpoints under its 10 ps margin where
-  the command, one corner at a time, finds 81 below zero at FF_eol, most of them the loader's
-  `in_beat` registers behind `s_axis_tdata`. The worst miss (-39.9 ps) is a scan link into
-  `u_compare.aln_run_bits[35]` behind a late gate-clone clock.
+- The port budgets count from the clock pin of one register near the mean clock arrival, and the
+  flow's two-corner session and the sign-off command, one corner at a time on its own
+  extraction, choose different registers: on the second pass the flow read the hold of
+  `s_axis_tdata[55]` into `u_loader.in_beat[55]` 36.5 ps better at FF_eol and the setup of
+  `s_axis_tready` 57 ps better at SS_eol than run signoff-second-pass. The hold ECO covers this
+  with margins of 40 ps (hold, registers behind inputs) and 60 ps (setup, output paths), taken
+  from these two paths, not from the command's choice of register.
 - The transition and hold ECO (`make eco-hold`) routes only the changed nets, but the router's
-  first iteration still walks every tile at the full routing's pace and memory (26 minutes and
-  40 GB at 12 threads), and its first run stopped on a pin without access point on a net that
-  the ECO had not touched (DRT-1231). Its retry on such a pin has not yet run. Until it routes
-  through, hold and data transitions (600 pins over 80 ps at SS, worst 467 ps, although global
-  routing repaired with a 20% slew margin) stay as routed.
+  first iteration still walks every tile at the full routing's pace and memory (1:38 and 42 GB
+  at 12 threads in run eco-hold-scan-nets). It stops on scan pins of untouched flip-flops
+  without access point (DRT-1231) unless every net on a scan pin is routed afresh. Its
+  transition repair runs on wire-load models for the new nets (EST-0027), so it cost 55 ps of
+  setup at SS_eol and left the worst data transitions (415 ps on its extraction), and no setup
+  repair follows it yet. Until that is fixed, hold and data transitions (600 pins over 80 ps at
+  SS, worst 467 ps) stay as routed.
 - The output path from the core reset synchronizer to `s_axis_tready` misses setup by 37.1 ps at
-  SS_eol through twelve buffers across the die; the flow's own extraction read it as met.
+  SS_eol through twelve buffers across the die; the flow's session read it as met (see the port
+  budgets above). The hold ECO puts its 14 cells on their SLVT twins, in a database that is not
+  streamed.
 - One router marker is left: an M4 line end of `net36697` 67 nm from the notch's obstruction,
-  where the net turns round the notch's corner.
+  where the net turns round the notch's corner. The hold ECO routed the net afresh and the
+  router left the same line end.
 - Detailed routing of the second pass took 2:06 at 12 threads and 37 GB, against 1:13 for the
   first pass, most of it in the first four iterations.
 - The ECO stage's stop on a swap that leaves nets without wires has not yet been seen to fail on
@@ -155,7 +165,7 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make grt` | pins inside the die, global routing and repair | `build/flow/grt/dme.odb` |
 | `make route` | detailed routing, antenna check, fill | `build/flow/drt/dme.odb` |
 | `make eco` | setup repair by threshold swaps on the routed database, keeping every wire | `build/flow/eco/dme.odb` |
-| `make eco-hold` | transition repair and hold buffers on the routed database, routing only the changed nets (not yet routed through; not in the chain) | `build/flow/eco_hold/dme.odb` |
+| `make eco-hold` | port margins, transition repair and hold buffers on the routed database, routing only the changed nets and the nets on scan pins (routed through in run eco-hold-scan-nets, not in the chain: it costs setup) | `build/flow/eco_hold/dme.odb` |
 | `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=drt` streams the routed database without the ECO, `FINAL_FROM=eco_hold` the hold ECO's | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS, netlists, SPEF per process, SDC | `build/flow/views/` |
 
