@@ -253,7 +253,46 @@ still streams the threshold-swap ECO's database (``FINAL_FROM`` stays ``eco``). 
 the stage needs parasitics of the global routes for the new nets (``estimate_parasitics
 -global_routing`` after the incremental global route) and a setup repair after the hold repair.
 
-@@ECO_HOLD_SIGNOFF@@
+Run signoff-eco-hold: ``signoff run signoff/dme.toml --only slack,clocks,electrical,routing -j 6``
+on this database, streamed by ``FINAL_FROM=eco_hold make final views`` (a partial run, not a
+sign-off: the other checks were not run on it). The command's worst slack in the functional mode,
+in ps:
+
+=========  =========  ======
+corner     setup      hold
+=========  =========  ======
+SS         +5.7       +36.7
+SS_eol     **-55.4**  +20.6
+TT         +162.5     +22.0
+TT_eol     +141.2     +11.6
+FF         +202.7     +13.4
+FF_eol     +185.8     +7.4
+=========  =========  ======
+
+Hold passes at every corner in both modes (scan_shift: the same hold figures, setup +6,553 ps
+or more), and so does output setup: the margins on the port paths closed what the flow's
+session could not see. Setup misses at ``SS_eol`` on 21 of 31,032 endpoints (-640.8 ps in all,
+the same paths as the stage's extraction), and data transitions on 145 pins at SS (worst
+415.5 ps at ``g_bank[0].window_word[44]/D``, against 600 pins and 467 ps in run
+signoff-second-pass). The run's lines::
+
+    fail setup/func/SS_eol: -0.055446 ns (at least 0), u_encoder_core.u_ref_crossbar.raw_cand_pos[34]$_DFFE_PP_/QN to u_encoder_core.u_compare.aln_match_bits[47]$_DFF_P_/D; 21 of 31032 endpoints miss, by 0.6408 ns in all
+    fail pending/hold/func/*: nothing fails under the pending row dme:slack:hold/func/*: remove the row
+    fail pending/hold/scan_shift/*: nothing fails under the pending row dme:slack:hold/scan_shift/*: remove the row
+    fail pending/output_setup/*: nothing fails under the pending row dme:slack:output_setup/*: remove the row
+    fail slew/func/SS: 145 pins over; worst u_encoder_core.u_ref_crossbar.g_bank[0].window_word[44]$_DFF_P_/D 0.4155 ns (at most 0.08)
+
+The clock checks are as in run signoff-second-pass: the worst clock transition 237.4 ps at TT
+(77 of 9,691 clock pins over 50 ps) and port skew 50.4 ps at ``SS_eol`` against 50 (4 of 186
+port registers).Routing leaves the notch's line end (``rules/Metal_Spacing/M4``,
+``net36697``). The partial run's verdict::
+
+    SIGNOFF FAIL dme (not signed off): 0 passed; failed: slack; open: routing, clocks, electrical; not run: lock, design, bench, ...
+
+It fails on the setup miss and on the three pending rows that nothing fails under on this
+database (hold in both modes, output setup); on the streamed database those rows still fail.
+runs/eco-hold.png is the layout picture of this database, drawn by flow/layout_image.py in its
+final stage.
 
 Sign-off
 --------

@@ -36,10 +36,12 @@ hold (`make eco-hold`, flow/eco_hold.tcl) inserts buffers, with margins on the p
 the register that the port budgets count from, and routes only the changed nets.
 Its run eco-hold-scan-nets (commit 7007e75, runs/second-pass.rst) routed through after every
 net on a scan pin was routed afresh (the router had stopped on scan pins without access point
-in three earlier runs), and on its own extraction met hold at FF_eol (-39.9 to +10.1 ps), but
-setup at SS_eol fell from +0.2 to -55.4 ps through the transition repair's new buffers, and the
-worst data transitions stayed. The final stage therefore still streams the threshold-swap ECO's
-database, and the figures below are those of run signoff-second-pass.
+in three earlier runs). The sign-off command's slack, clocks, electrical and routing checks on
+its database (run signoff-eco-hold, partial) find hold met at every corner in both modes (worst
++7.4 ps at FF_eol) and output setup met, but register setup misses by 55.4 ps at SS_eol on 21
+endpoints, through the transition repair's new buffers, and 145 pins still exceed 80 ps at SS
+(worst 415.5 ps). The final stage therefore still streams the threshold-swap ECO's database, and
+the table's figures are those of run signoff-second-pass.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
