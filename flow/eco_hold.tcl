@@ -30,6 +30,12 @@ read_constraints $root_dir/constraints/func.sdc
 foreach corner {SS_eol FF_eol} {
   read_spef -corner $corner $from_spef
 }
+# Routed nets keep the extraction's parasitics, and the nets that the repairs below create or
+# change get parasitics from their placement. With no source set (run eco-hold-scan-nets,
+# EST-0027) the resizer fell back on wire-load models, chose its transition buffers blind to
+# the wires, and setup at SS_eol fell from +0.2 ps to -55.4 ps once they were routed. (Estimating
+# every net from its placement before reading the extraction stops the resizer, EST-0104.)
+est::set_parasitics_src placement
 
 set before {}
 foreach corner {SS_eol FF_eol} {
@@ -75,6 +81,7 @@ foreach net [$block getNets] {
 # pins, so that their wires stay.
 set port_hold_margin 40
 set port_setup_margin 60
+set eco_setup_margin 10
 set port_ends [find_timing_paths -from [all_inputs] -path_delay min -corner FF_eol \
   -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_hold_margin]
 set port_clock_pins {}
@@ -147,7 +154,22 @@ foreach inst [$block getInsts] {
 # Transitions first: the routed wires load some data nets far more than their global routes
 # did (run signoff-second-pass: 600 pins over the 80 ps limit at SS, up to 467 ps).
 repair_design -slew_margin 10 -cap_margin 10
+# Setup is repaired before hold, with a margin for the difference between the estimated wires of
+# the changed nets and their routes; hold repair then gives no setup back. The repair swaps
+# thresholds, sizes up and buffers; its default sequence, which removes buffers first, stopped
+# the incremental global router on a pin that no route reached (GRT-0703).
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "vt_swap sizeup buffer"
 repair_timing -hold -hold_margin 10
+set after_repair {}
+foreach corner {SS_eol FF_eol} {
+  lappend after_repair [format "%s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f" \
+    $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
+report_to slew_after_repair.rpt report_check_types -max_slew -max_capacitance -violators -digits 1
+foreach line $after_repair {
+  utl::info FLW 166 "after repair, estimated: $line"
+}
 
 # Only new and resized cells move in legalization. They keep one site clear on each side, so
 # that no new cell narrows the pin access of a routed neighbour. (This did not cure the router's
@@ -201,6 +223,18 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 151 "$changed nets to route again"
+# ECO_HOLD_TRIAL stops the stage here, after the repairs and their legalization, for a trial.
+if {[info exists ::env(ECO_HOLD_TRIAL)]} {
+  foreach corner {SS_eol FF_eol} {
+    utl::info FLW 167 [format "trial, legalized: %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  report_to trial_setup.rpt report_checks -path_delay max -corner SS_eol -group_path_count 5 \
+    -fields {slew cap fanout} -digits 1
+  report_to trial_slew.rpt report_check_types -max_slew -violators -digits 1
+  utl::error FLW 168 "trial stop after the repairs (ECO_HOLD_TRIAL)"
+}
 
 # Nets that the routing stage left with a violation are routed again as well.
 # ECO_HOLD_DRC names another violation report, for a trial.
