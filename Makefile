@@ -3,7 +3,7 @@ STAGE := $(PYTHON) flow/stage.py
 # Placement and routing repeat exactly only at a fixed thread count.
 export FLOW_THREADS ?= 8
 
-.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold final views \
+.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
 	check-clocks report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
 	four-state-gate-unreset eco-apply-broken signoff-full signoff \
@@ -50,15 +50,19 @@ route: grt
 eco: route
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco
 
-# Hold buffers on the routed database; only the nets whose pins changed are routed again. Not
-# yet in the chain: its routing stopped on a pin without access point (runs/second-pass.rst).
+# Transition, setup and hold repair on the routed database; only the nets whose pins changed
+# (and every net on a scan pin) are routed again.
 eco-hold: eco
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_hold
 
-# FINAL_FROM=eco_hold or FINAL_FROM=drt streams another stage's database (see flow/stage.py).
-FINAL_FROM ?= eco
+# Threshold swaps for setup on the hold ECO's routed database; the wires stay.
+eco-vt: eco-hold
+	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_vt
+
+# FINAL_FROM=eco_hold, eco or drt streams an earlier stage's database (see flow/stage.py).
+FINAL_FROM ?= eco_vt
 export FINAL_FROM
-final: $(if $(filter drt,$(FINAL_FROM)),route,$(if $(filter eco,$(FINAL_FROM)),eco,eco-hold))
+final: $(if $(filter drt,$(FINAL_FROM)),route,$(if $(filter eco,$(FINAL_FROM)),eco,$(if $(filter eco_hold,$(FINAL_FROM)),eco-hold,eco-vt)))
 	$(STAGE) final
 
 # HAND-OFF VIEWS

@@ -22,10 +22,11 @@ def openroad(script):
     return ["openroad", "-no_init", "-no_splash", "-exit", script]
 
 
-# The final stage streams the ECO stage's routed database. FINAL_FROM=eco_hold streams the hold
-# ECO's database (which routes through but costs setup, see runs/second-pass.rst) and
-# FINAL_FROM=drt the routing stage's, without the ECO; the setting is part of the stage's key.
-FINAL_FROM = os.environ.get("FINAL_FROM") or "eco"
+# The final stage streams the database of the last ECO, the threshold swaps on the hold ECO's
+# routed database (eco_vt). FINAL_FROM names an earlier stage's database instead: eco_hold, eco
+# (the threshold swaps on the routing stage's database) or drt (no ECO); the setting is part of
+# the stage's key.
+FINAL_FROM = os.environ.get("FINAL_FROM") or "eco_vt"
 
 # STAGES
 # Each stage is keyed on the content of its inputs and on its settings, never on dates.
@@ -104,6 +105,13 @@ STAGES = {
         "more": [openroad("flow/eco_hold_report.tcl")],
         "outputs": ["eco_hold/dme.odb"],
     },
+    "eco_vt": {
+        "inputs": ["build/flow/eco_hold/dme.odb", "build/flow/eco_hold/eco_hold.spef",
+                   "flow/eco_vt.tcl", "flow/eco_vt_apply.tcl"] + CONSTRAINTS + COMMON,
+        "command": openroad("flow/eco_vt.tcl"),
+        "more": [openroad("flow/eco_vt_apply.tcl")],
+        "outputs": ["eco_vt/dme.odb", "eco_vt/eco_vt.spef"],
+    },
     "final": {
         "inputs": [f"build/flow/{FINAL_FROM}/dme.odb", "flow/final.tcl", "flow/gds.py", "flow/power_sources.py",
                    "flow/layout_image.py"] + COMMON,
@@ -170,6 +178,7 @@ STAGE_SETTINGS = {
     "drt": ["FLOW_THREADS"],
     "eco": ["FLOW_THREADS"],
     "eco_hold": ["FLOW_THREADS"],
+    "eco_vt": ["FLOW_THREADS"],
     "final": ["FLOW_THREADS", "FINAL_FROM"],
 }
 
