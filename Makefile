@@ -98,6 +98,10 @@ check-clocks: views-spef
 report-timing: views-spef
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=build/checks/timing $(OPENROAD_RUN) flow/report_timing.tcl
 
+# Routed length against half-perimeter of every signal net over 10 um (detours).
+report-detours: final
+	CHECK_DB=$(CHECK_DB) CHECK_OUT=build/checks/detours $(OPENROAD_RUN) flow/report_detours.tcl
+
 check-cells: final
 	CHECK_DB=$(CHECK_DB) CHECK_OUT=build/checks/cells $(OPENROAD_RUN) flow/check_cells.tcl
 
@@ -132,7 +136,7 @@ eco-apply-broken: route
 	grep -q "FLW-0135" build/checks/eco_broken/log
 	test ! -e build/checks/eco_broken/dme.odb
 
-OWN_CHECKS := check-derates check-clocks report-timing check-cells scan-shift scan-shift-broken \
+OWN_CHECKS := check-derates check-clocks report-timing check-cells report-detours scan-shift scan-shift-broken \
 	four-state-gate four-state-gate-unreset eco-apply-broken
 
 # FULL SIGN-OFF

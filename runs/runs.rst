@@ -40,6 +40,11 @@ eco-hold-margins           3           eco_hold   stopped   stopped     stopped 
 eco-hold-padding           3           eco_hold   stopped   stopped     stopped   0         stopped   not read
 eco-hold-precleared        3           eco_hold   stopped   stopped     stopped   0         stopped   not read
 eco-hold-scan-nets         3           eco_hold   -55.4     -640.8      +10.1     0         2 (DRT)   not read
+eco-hold-est-first         3           eco_hold   stopped   stopped     stopped   0         stopped   not read
+eco-hold-unbuffer          3           eco_hold   stopped   stopped     stopped   0         stopped   not read
+eco-hold-trial-estimates   3           eco_hold   +0.2      0           +10.0     0         not run   not read
+eco-hold-estimates         3           eco_hold   -9.6      -35.9       +10.0     0         0 (DRT)   not read
+eco-vt-hold                3           eco_vt     -0.4      -0.6        +10.0     0         0 (DRT)   57.4%
 =========================  ==========  =========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
@@ -111,3 +116,9 @@ eco-hold-margins, eco-hold-padding and eco-hold-precleared are the hold ECO with
 access point; eco-hold-scan-nets routed through, and its WNS, TNS and hold are the stage's own
 extraction (setup at ``SS_eol``, hold at ``FF_eol``). Its database is not streamed, since setup
 fell; "Second pass" gives all four.
+eco-hold-est-first, eco-hold-unbuffer and eco-hold-trial-estimates are trials of the hold ECO
+of commit 3fdffb4 and its earlier states, stopped before routing (``ECO_HOLD_TRIAL``; the third
+gives the session's estimate after legalization). eco-hold-estimates is that stage run to its
+end, and eco-vt-hold the threshold swaps of commit 44b5c57 on its database, whose database the
+final stage now streams; their WNS, TNS and hold are the stages' own extractions, and
+"Second pass" gives all five.

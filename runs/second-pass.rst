@@ -294,6 +294,97 @@ database (hold in both modes, output setup); on the streamed database those rows
 runs/eco-hold.png is the layout picture of this database, drawn by flow/layout_image.py in its
 final stage.
 
+Hold ECO with placement estimates
+---------------------------------
+
+Run eco-hold-scan-nets lost setup because its session had no parasitics source for the nets
+that the repairs made (``EST-0027``). The stage of commit 3fdffb4 keeps the ECO stage's
+extraction on every routed net and sets the placement source for the rest
+(``est::set_parasitics_src placement`` after ``read_spef``), and adds a setup repair with a
+10 ps margin, threshold swaps, sizing and buffering only, between the transition repair and the
+hold repair. Three trials, stopped before routing (``ECO_HOLD_TRIAL``), found the settings:
+
+==============================  ==================================================================
+run                             outcome
+==============================  ==================================================================
+eco-hold-est-first              ``estimate_parasitics -placement`` ahead of ``read_spef`` stopped
+                                the transition repair: ``EST-0104 inconsistent parasitics state``
+eco-hold-unbuffer               the setup repair's default sequence, which starts by removing
+                                buffers, stopped the incremental global router in its first move:
+                                ``GRT-0703 No segment was found in the routing that connects to
+                                the pin position``
+eco-hold-trial-estimates        the stage as committed, stopped after legalization
+==============================  ==================================================================
+
+The transition repair made the same changes as before (245 nets over the limit, 62 resized,
+193 buffers): it plans its buffers on its own Steiner trees and so does not read the source.
+On the new nets' estimated wires, 73 endpoints then missed the 10 ps margin at ``SS_eol``
+(worst -11.9 ps, ``u_compare.aln_match_bits[40]``, the paths that lost 55 ps in run
+eco-hold-scan-nets); the setup repair (71 cells resized, 50 of them to SLVT, 4 buffers) took
+them to the margin, except 27 endpoints at ``u_out_fifo.words_out[*]`` that stood at +0.2 ps
+before the ECO too. Then 576 hold buffers. The session's figures after the repairs::
+
+    [INFO FLW-0166] after repair, estimated: SS_eol setup_worst_ps 0.2 setup_tns_ps 0.0 hold_worst_ps 27.2
+    [INFO FLW-0166] after repair, estimated: FF_eol setup_worst_ps 142.3 setup_tns_ps 0.0 hold_worst_ps 10.0
+    [INFO FLW-0150] transition and hold repair added 773 cells and resized 126
+    [INFO FLW-0151] 1571 nets to route again
+
+
+Run eco-hold-estimates is that stage run to its end (1:29:11 for the stage, 1:18:34 of it in
+the detailed router, at 12 threads; peak 42.0 GB). The router's markers after each iteration
+were 18,691, 2,318, 1,888, 103, 38, 5, 5 and 0: the M4 line end at the notch that the routing
+stage and every earlier ECO left is gone. No antenna violation. On the stage's own extraction::
+
+    before SS_eol setup_worst_ps 0.2 setup_tns_ps 0.0 hold_worst_ps -7.2
+    before FF_eol setup_worst_ps 142.5 setup_tns_ps 0.0 hold_worst_ps -39.9
+    after SS_eol setup_worst_ps -9.6 setup_tns_ps -35.9 hold_worst_ps 27.7
+    after FF_eol setup_worst_ps 141.4 setup_tns_ps 0.0 hold_worst_ps 10.0
+
+Against run eco-hold-scan-nets, setup at ``SS_eol`` lost 9.8 ps to routing instead of 55.6 ps,
+on five endpoints: ``u_extension.returned[34]`` to ``u_extension.compared[15]`` and
+``compared[14]`` (-9.6, -9.3 ps) and three ``raw_cand_pos`` to ``u_compare.aln_match_bits``
+paths (-6.9 to -2.1 ps).
+
+Threshold swaps on the routed database
+--------------------------------------
+
+The stage ``eco_vt`` (commit 44b5c57, flow/eco_vt.tcl and flow/eco_vt_apply.tcl) is the ECO
+stage's threshold swap on the hold ECO's database: one session finds the swaps on the hold ECO's
+extraction (``repair_timing -setup -setup_margin 5 -sequence vt_swap``), and a second makes
+them on the routed database with the ECO stage's checks (outlines, pin shapes and routed nets
+unchanged), then extracts. Run eco-vt-hold::
+
+    swaps 14
+    before SS_eol setup_worst_ps -9.6 setup_tns_ps -35.9 hold_worst_ps 27.7
+    after SS_eol setup_worst_ps -0.4 setup_tns_ps -0.6 hold_worst_ps 27.7
+    after FF_eol setup_worst_ps 141.4 setup_tns_ps 0.0 hold_worst_ps 10.0
+
+The two endpoints left, ``u_out_fifo.m_axis_tkeep[5]`` (-0.4 ps) and ``u_out_fifo.words_out[2]``
+(-0.2 ps), are reached from the input ``m_axis_tready`` through cells that are all SLVT already,
+against an input budget that this session counts from a register clocked at 622.8 ps. The
+repair also swapped pins on 10 cells, which the swap list leaves out since it keeps only
+threshold twins. The final stage streams this database from commit 44b5c57 on.
+
+Detours on routed nets
+----------------------
+
+The worst transitions come from detours. ``make report-detours`` (flow/report_detours.tcl)
+compares each routed net's wire length with the half-perimeter of its pins. On the final
+database of run eco-vt-hold, over the 21,367 signal and clock nets whose pins lie 10 um or more
+apart, the ratio is 1.04 at the median, 1.46 at the 90th and 2.17 at the 99th percentile. But 97
+nets route at more than 2.5 times their half-perimeter, and they carry the worst transitions:
+read data of reference bank 3 (11 of ``u_ref_bank[3].rdata[*]``, pins 39 to 86 um apart, routed
+169 to 287 um), the buffers that carry bank read data past the notch's corner to the window
+registers below it (``net41765``: a BUFx8 at (157.5, 123.1) um, sinks at (192, 102.6) um,
+55.7 um apart, 226.7 um of wire, 429 ps at the registers' D pins in run signoff-eco-vt), and the
+gate clones' leaf nets that set the clock transitions
+(``clknet_3_1__leaf_clknet_gate_clone_47``: 176.7 um of wire for 47.3 um, 230.8 ps at
+``g_bank[1].ext_word[34]``'s clock pin). A repair that plans on Steiner trees does not see a
+detour, so neither the transition repair nor the tree's repeaters act on these nets; the cure
+is in placement (drivers beside their sinks, a region for the window registers) or in a repair
+that reads the routed wire. The report stops on a database without routed nets (seen on the
+global-route database: ``FLW-0180``).
+
 Sign-off
 --------
 

@@ -242,3 +242,74 @@ command, run as ``make -k`` and, for check-cells and check-clocks, as their scri
   31.1 on M4).
 
 The layout picture runs/final.png is drawn by flow/layout_image.py from the final database.
+
+Run signoff-eco-vt
+------------------
+
+``signoff run signoff/dme.toml -j 7 --record --out build/signoff/full``, in full, on the
+database of run eco-vt-hold (the hold ECO of commit 3fdffb4, run eco-hold-estimates, then the
+threshold swaps of commit 44b5c57; runs/second-pass.rst), streamed by ``make final views`` with
+the flow of commit 44b5c57, both modes at all six corners, 23:26 in all. signoff/pending was
+cut to the three rows expected to fail on this database before the run. Its verdict::
+
+    SIGNOFF OPEN dme (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Slack, routing, RTL comparison, crossings, drop, DRC and LVS all pass. Setup and hold slack by
+corner, in ps (the worst of register and output setup; no endpoint misses in either mode):
+
+=========  ==========  =========  =================  =================
+corner     func setup  func hold  scan_shift setup   scan_shift hold
+=========  ==========  =========  =================  =================
+SS         +49.1       +34.3      +6,568             +34.3
+SS_eol     +5.1        +21.3      +6,551             +21.3
+TT         +160.3      +19.4      +6,676             +19.4
+TT_eol     +139.0      +10.8      +6,665             +10.8
+FF         +201.0      +13.2      +6,737             +13.2
+FF_eol     +183.9      +6.6       +6,728             +6.6
+=========  ==========  =========  =================  =================
+
+The worst setup at SS_eol is ``u_ref_crossbar.raw_cand_pos[5]`` to
+``u_compare.aln_match_bits[14]`` (+5.1 ps); at SS it is ``u_extension.returned[34]`` to
+``compared[15]`` (+49.1 ps). Output setup to ``s_axis_tready`` passes with +38.4 ps at SS_eol
+(-37.1 ps in run signoff-second-pass), and the input paths from ``m_axis_tready``, which the
+flow's session read at -0.4 ps, pass by more than the worst register path: the command's input
+budget counts from another register (``u_extension.returned[33]``), clocked earlier. The worst
+hold is the scan input ``scan_in[6]`` into ``g_bank[1].ext_word[58]`` (+6.6 ps at FF_eol) and the
+scan link ``raw_cand_pos[34]`` to ``raw_cand_pos[30]`` at SS, TT and FF.
+
+The command's lines for what stays open::
+
+    fail port_skew/func/SS_eol/core_clk: 0.050627 ns (at most 0.05), u_out_fifo.marker_head[2]$_SDFFE_PP0P_/CLK at 0.4688, mean 0.5195; 4 of 186 port registers over
+    fail port_skew/func/SS/core_clk: 0.050193 ns (at most 0.05), u_out_fifo.marker_head[2]$_SDFFE_PP0P_/CLK at 0.4582, mean 0.5084; 4 of 186 port registers over
+    fail slew/func/TT: 230.81 ps (at most 50), u_encoder_core.u_ref_crossbar.g_bank[1].ext_word[34]$_DFF_P_/CLK; 77 of 9691 pins over
+    fail slew/func/SS: 121 pins over; worst u_encoder_core.u_ref_crossbar.g_bank[0].window_word[44]$_DFF_P_/D 0.4291 ns (at most 0.08)
+    pass rules: 0 violations
+    pass drop/VDD: 1.7386 % (at most 2), 12.2 mV at clkbuf_sram_15_1 (131.49, 85.05)
+
+Other figures of the run (the command's own): DRC no marker in the 258 rules judged (100,907
+markers in rules that stock blocks break too), no router marker, LVS no short and no open over
+99,593 nets, static drop 1.739% on VDD and 1.737% on VSS, power 116.7 mW at TT on the bench's
+workload (86.6 mW in the SRAMs), clock skew 157.6 ps, port skew 50.6 ps, worst clock transition
+230.8 ps at TT (77 of 9,691 clock pins over 50 ps), 121 pins over the 80 ps transition limit at
+SS (worst 429.1 ps), 97,995 placed cells, 825,870 um of wire and 1,053,574 vias.
+runs/signoff.csv holds the 20 figures that the command recorded.
+
+The project's own checks on the same database, run as ``make -k`` after the command:
+
+- ``check-derates`` (up to date), ``check-cells`` (SLVT 1.5%, 1,473 of 97,995 cells;
+  utilization 57.4% over the L), ``scan-shift`` through all eight chains and its broken-chain
+  case, ``four-state-gate`` with its unreset case, and ``eco-apply-broken`` passed.
+- ``report-timing`` agrees with the command at every corner in the functional mode; in the
+  scan_shift mode it reads hold the same at SS, TT and FF, 0.1 ps worse at FF_eol (+6.5 ps)
+  and better at TT_eol (+16.4 against +10.8 ps) and SS_eol (+33.3 against +21.3 ps, where the
+  command's worst is ``scan_in[6]`` into ``g_bank[1].ext_word[58]``); the difference is not yet
+  traced.
+- ``check-clocks`` failed: 163 clock pins over 50 ps at SS (worst 231.9 ps at
+  ``g_bank[1].ext_word[34]``'s clock pin), a spread of 173.1 ps at SS_eol from
+  ``u_ref_bank[0]``'s clock pin to the same flip-flop and 154.2 ps at FF, and 101 trunk nets with
+  wire below M5 beyond pin access, up to 65.1 um (``clknet_sram_15_1``).
+- ``report-detours`` (new, flow/report_detours.tcl): 97 of 21,367 signal and clock nets over 10 um route at more than
+  2.5 times their pins' half-perimeter (median 1.04), among them the nets of the worst data and
+  clock transitions (runs/second-pass.rst, section "Detours on routed nets").
+
+The layout picture runs/final.png is drawn by flow/layout_image.py from this final database.

@@ -17,31 +17,28 @@ and the review table are in doc/. Run records and the table of runs are in runs/
 
 ## Status
 
-Not signed off. The whole flow runs from the RTL to a routed, filled database, its GDS and the
-hand-off views, and `signoff run signoff/dme.toml` has been run in full on it, both modes at all
-six corners. The figures below come from the second pass (runs/second-pass.rst): the RTL of
-commit 9408aae with the synthesis of commit fd0e687, placed and routed by the flow of commit
-0171b6e, and signed off in run signoff-second-pass (runs/signoff.rst), whose verdict is
-SIGNOFF OPEN (25 checks passed; open: routing, slack, clocks, electrical). Every miss is listed
-in signoff/pending with its figure: hold (-39.9 ps at FF_eol, 81 endpoints, 74 of them the
-loader's input registers, the worst a scan link), one output path to
-`s_axis_tready` (-37.1 ps at SS_eol), clock transitions (234.2 ps against 50 on 77 clock pins)
-and port skew (50.7 ps against 50), data transitions (600 pins over 80 ps at SS) and one router
-marker at the notch. Against the first pass's sign-off (run signoff-eco), the RTL comparison,
-the reset crossing, the scan port buffer and static drop (1.74% against 2.09% and 2.21%) now
-pass; hold, clock transitions and data transitions are worse.
+Not signed off: two checks stay open. The whole flow runs from the RTL to a routed, filled
+database, its GDS and the hand-off views, and `signoff run signoff/dme.toml` has been run in full
+on it, both modes at all six corners. The figures below come from run signoff-eco-vt
+(runs/signoff.rst): the RTL of commit 9408aae with the synthesis of commit fd0e687, placed and
+routed by the second pass (runs/second-pass.rst), repaired on the routed database by the hold
+ECO of commit 3fdffb4 and the threshold swaps of commit 44b5c57, and streamed by the flow of
+commit 44b5c57. Its verdict is SIGNOFF OPEN (27 passed; open: clocks, electrical): setup and
+hold are met at every corner in both modes (worst setup +5.1 ps at SS_eol, worst hold +6.6 ps at
+FF_eol), the router left no marker, and DRC, LVS, drop, crossings and the RTL comparison pass.
+Every miss is listed in signoff/pending with its figure: clock transitions (230.8 ps against 50
+on 77 clock pins), port skew (50.6 ps against 50 on 4 of 186 port registers) and data
+transitions (121 pins over 80 ps at SS, worst 429.1 ps).
 
-The ECO on the routed database swaps thresholds (setup). A second ECO stage for transitions and
-hold (`make eco-hold`, flow/eco_hold.tcl) inserts buffers, with margins on the port paths for
-the register that the port budgets count from, and routes only the changed nets.
-Its run eco-hold-scan-nets (commit 7007e75, runs/second-pass.rst) routed through after every
-net on a scan pin was routed afresh (the router had stopped on scan pins without access point
-in three earlier runs). The sign-off command's slack, clocks, electrical and routing checks on
-its database (run signoff-eco-hold, partial) find hold met at every corner in both modes (worst
-+7.4 ps at FF_eol) and output setup met, but register setup misses by 55.4 ps at SS_eol on 21
-endpoints, through the transition repair's new buffers, and 145 pins still exceed 80 ps at SS
-(worst 415.5 ps). The final stage therefore still streams the threshold-swap ECO's database, and
-the table's figures are those of run signoff-second-pass.
+The routed database is repaired in three ECO stages, each on the one before: threshold swaps
+on the routing stage's database (`make eco`), transition, setup and hold repair with only the
+changed nets routed again (`make eco-hold`, flow/eco_hold.tcl), and threshold swaps on its
+database (`make eco-vt`), which the final stage streams. Against run signoff-second-pass, the
+previous full run on the first ECO's database, hold (-39.9 ps at FF_eol, 81 endpoints), output
+setup (-37.1 ps at SS_eol) and the router's marker at the notch are gone; the transitions and
+the clock tree are as they were, for a cause found in the routed wires: 97 nets route at more
+than 2.5 times their pins' half-perimeter (`make report-detours`), among them the nets of the
+worst clock and data transitions.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
@@ -51,23 +48,23 @@ the routed block is the whole block's timing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| function | every bench run passes on the RTL | 16 of 16 items, 12 runs; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | run signoff-second-pass |
-| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | run signoff-second-pass |
-| mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 80.0%); survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | run signoff-second-pass |
+| function | every bench run passes on the RTL | 16 of 16 items, 12 runs; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | run signoff-eco-vt |
+| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | run signoff-eco-vt |
+| mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 80.0%); survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | run signoff-eco-vt |
 | throughput, 8 KB target | 3,000 cycles at 4 positions (4,000 at 3) | 2,753 cycles at 3 (2,064 scaled to 4) | bench `FIGURE target_cycles` |
-| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 97,222 placed cells (60,754 logic cells by the command's count) | run signoff-second-pass |
-| setup, functional mode | 0 ps at every corner | -37.1 ps at SS_eol and -12.8 ps at SS on one output path (`s_axis_tready`); register paths +5.5 ps at SS_eol, +48.4 ps at SS; +123.2 ps at TT_eol, +185.1 ps at FF_eol | run signoff-second-pass |
-| hold, functional mode | 0 ps at every corner | -39.9 ps at FF_eol (81 endpoints, -1,217 ps), -27.9 ps at FF, -29.8 ps at TT_eol, -14.7 ps at TT, -7.2 ps at SS_eol, +13.2 ps at SS | run signoff-second-pass |
-| hold, scan shift | 0 ps | -39.9 ps at FF_eol (7 endpoints), the same scan link | run signoff-second-pass |
-| clock skew | 80 ps | 158.9 ps (the command's figure); own check 174.2 ps at SS_eol including SRAM clock pins; port skew 50.7 ps against 50 | run signoff-second-pass, `make check-clocks` |
-| clock transition | 50 ps | 234.2 ps at TT on 77 clock pins; own check finds 159 pins over 50 ps at SS, worst 235.4 ps | run signoff-second-pass, `make check-clocks` |
-| clock layers | trunk on M5 to M7 | 99 trunk nets with wire on M4 and below beyond pin access, up to 65.1 um | `make check-clocks` |
-| SLVT share | at most 25% | 1.4% (1,367 of 97,222 cells) | `make check-cells` |
-| signal layers | M1 to M7 | routed on M2 to M7 | run signoff-second-pass |
-| static drop per rail | 2% | 1.743% VDD, 1.741% VSS at 116.6 mW (TT, bench workload) | run signoff-second-pass |
-| utilization over the L | 50% at the start | 57.2% over the L (cells, taps and macros) | `make check-cells` |
-| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged (100,302 in rules that stock blocks break too); LVS no open or short over 98,820 nets; one router marker at the notch | run signoff-second-pass |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN | run signoff-second-pass |
+| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 97,995 placed cells (60,754 logic cells by the command's count) | run signoff-eco-vt |
+| setup, functional mode | 0 ps at every corner | met: +5.1 ps at SS_eol, +49.1 ps at SS, +139.0 ps at TT_eol, +160.3 ps at TT, +183.9 ps at FF_eol, +201.0 ps at FF; output setup +38.4 ps at SS_eol | run signoff-eco-vt |
+| hold, functional mode | 0 ps at every corner | met: +6.6 ps at FF_eol, +13.2 ps at FF, +10.8 ps at TT_eol, +19.4 ps at TT, +21.3 ps at SS_eol, +34.3 ps at SS | run signoff-eco-vt |
+| hold, scan shift | 0 ps | met: +6.6 ps at FF_eol; setup +6,551 ps or more | run signoff-eco-vt |
+| clock skew | 80 ps | 157.6 ps (the command's figure); own check 173.1 ps at SS_eol including SRAM clock pins; port skew 50.6 ps against 50 | run signoff-eco-vt, `make check-clocks` |
+| clock transition | 50 ps | 230.8 ps at TT on 77 clock pins; own check finds 163 pins over 50 ps at SS, worst 231.9 ps | run signoff-eco-vt, `make check-clocks` |
+| clock layers | trunk on M5 to M7 | 101 trunk nets with wire on M4 and below beyond pin access, up to 65.1 um | `make check-clocks` on the database of run signoff-eco-vt |
+| SLVT share | at most 25% | 1.5% (1,473 of 97,995 cells) | `make check-cells` on the database of run signoff-eco-vt |
+| signal layers | M1 to M7 | routed on M2 to M7 | run signoff-eco-vt |
+| static drop per rail | 2% | 1.739% VDD, 1.737% VSS at 116.7 mW (TT, bench workload) | run signoff-eco-vt |
+| utilization over the L | 50% at the start | 57.4% over the L (cells, taps and macros) | `make check-cells` on the database of run signoff-eco-vt |
+| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged (100,907 in rules that stock blocks break too); LVS no open or short over 99,593 nets; no router marker | run signoff-eco-vt |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: clocks, electrical) | run signoff-eco-vt |
 
 The outline that 50% utilization over the L gives from the measured area (8,699 um2 of cells
 with scan twins and 16,152 um2 of macros, 49,702 um2 of core) is a 323.244 x 215.460 um
@@ -76,34 +73,43 @@ and 52,235 um2 of die.
 
 Known weaknesses, each also in signoff/pending where the sign-off command reads it:
 
-- The clock tree of the second pass still has leaf buffers up to 39 um from their flip-flops
-  behind the reference crossbar's gate clones (234.2 ps of transition at every corner, which the
-  wire sets), 99 trunk nets with wire on M2 to M4 beyond pin access, and a skew of 158.9 ps by
-  the command's figure. The repeaters act only beyond 50 um, and the placement estimate counts
-  every clock wire at M5's resistance; the global routes of the gate clones' nets and gated leaf
-  nets cost up to 57 ps of hold against it at FF_eol.
+- The clock tree of the second pass has leaf nets behind the reference crossbar's gate clones
+  that route at three to four times their pins' half-perimeter
+  (`clknet_3_1__leaf_clknet_gate_clone_47`: 176.7 um of wire for 47.3 um), which gives 230.8 ps
+  of transition at every corner, 101 trunk nets with wire on M2 to M4 beyond pin access, and a
+  skew of 157.6 ps by the command's figure. The repeaters act only beyond 50 um, and the
+  placement estimate counts every clock wire at M5's resistance; the global routes of the gate
+  clones' nets and gated leaf nets cost up to 57 ps of hold against it at FF_eol.
+- Data transitions: 97 signal and clock nets route at more than 2.5 times their pins'
+  half-perimeter (`make report-detours`; median 1.04), among them reference bank 3's read data
+  and the buffers that carry bank read data past the notch's corner to the window registers
+  (429.1 ps at `g_bank[0].window_word[44]`). The transition repair plans on Steiner trees and
+  does not see a detour; the cure is in placement.
 - The port budgets count from the clock pin of one register near the mean clock arrival, and the
   flow's two-corner session and the sign-off command, one corner at a time on its own
   extraction, choose different registers: on the second pass the flow read the hold of
   `s_axis_tdata[55]` into `u_loader.in_beat[55]` 36.5 ps better at FF_eol and the setup of
   `s_axis_tready` 57 ps better at SS_eol than run signoff-second-pass. The hold ECO covers this
   with margins of 40 ps (hold, registers behind inputs) and 60 ps (setup, output paths), taken
-  from these two paths, not from the command's choice of register.
-- The transition and hold ECO (`make eco-hold`) routes only the changed nets, but the router's
-  first iteration still walks every tile at the full routing's pace and memory (1:38 and 42 GB
-  at 12 threads in run eco-hold-scan-nets). It stops on scan pins of untouched flip-flops
-  without access point (DRT-1231) unless every net on a scan pin is routed afresh. Its
-  transition repair runs on wire-load models for the new nets (EST-0027), so it cost 55 ps of
-  setup at SS_eol and left the worst data transitions (415 ps on its extraction), and no setup
-  repair follows it yet. Until that is fixed, hold and data transitions (600 pins over 80 ps at
-  SS, worst 467 ps) stay as routed.
-- The output path from the core reset synchronizer to `s_axis_tready` misses setup by 37.1 ps at
-  SS_eol through twelve buffers across the die; the flow's session read it as met (see the port
-  budgets above). The hold ECO puts its 14 cells on their SLVT twins, in a database that is not
-  streamed.
-- One router marker is left: an M4 line end of `net36697` 67 nm from the notch's obstruction,
-  where the net turns round the notch's corner. The hold ECO routed the net afresh and the
-  router left the same line end.
+  from these two paths, not from the command's choice of register. The margins are wider than
+  the need on some paths: the input paths from `m_axis_tready` that the flow read at -0.4 ps
+  pass in run signoff-eco-vt.
+- The transition, setup and hold ECO (`make eco-hold`) routes only the changed nets, but the
+  router still walks every tile at the full routing's pace and memory (1:18 and 42 GB at 12
+  threads in run eco-hold-estimates). It stops on scan pins of untouched flip-flops without
+  access point (DRT-1231) unless every net on a scan pin is routed afresh, so 10,471 scan nets
+  are routed again in every run. Its session times the changed nets on placement estimates, which
+  read setup 9.8 ps better at SS_eol than the routed result; the threshold-swap stage after it
+  (`make eco-vt`) closed that gap. Its setup repair runs without buffer removal, which stopped
+  the incremental global router (GRT-0703).
+- The stops of the threshold-swap stage on the hold ECO's database (flow/eco_vt_apply.tcl) on a
+  swap that changes a cell's outline (FLW-0174) or leaves nets without wires (FLW-0175) are
+  copies of the ECO stage's stops; the first of these fails on the broken case of
+  `make eco-apply-broken`, but neither copy has been seen to fail itself. The
+  swap list keeps threshold twins only, so the 10 pin swaps that the repair also found are left
+  out.
+- In the scan_shift mode the project's timing report reads hold up to 12 ps better than the
+  command at TT_eol and SS_eol (run signoff-eco-vt); the difference is not yet traced.
 - Detailed routing of the second pass took 2:06 at 12 threads and 37 GB, against 1:13 for the
   first pass, most of it in the first four iterations.
 - The ECO stage's stop on a swap that leaves nets without wires has not yet been seen to fail on
@@ -144,7 +150,8 @@ placed design against the floorplan and scan targets.
 `make signoff` rebuilds everything from the checkout to the routed database, the GDS and the
 hand-off views, runs `signoff run signoff/dme.toml` in full, and then the project's own checks:
 the derate check, clock slew, skew and layers, timing at every corner fresh and aged, the SLVT
-share and utilization, the scan shift simulation of the routed netlist through every chain and
+share and utilization, the routed length of each net against its pins' half-perimeter
+(`make report-detours`), the scan shift simulation of the routed netlist through every chain and
 the four-state run on it, each with a broken input that must fail, and the ECO stage's swap
 check on a swap that changes a cell's outline. It takes several hours and
 runs outside CI; use `make -k signoff` to see every miss in one run.
@@ -167,8 +174,9 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make grt` | pins inside the die, global routing and repair | `build/flow/grt/dme.odb` |
 | `make route` | detailed routing, antenna check, fill | `build/flow/drt/dme.odb` |
 | `make eco` | setup repair by threshold swaps on the routed database, keeping every wire | `build/flow/eco/dme.odb` |
-| `make eco-hold` | port margins, transition repair and hold buffers on the routed database, routing only the changed nets and the nets on scan pins (routed through in run eco-hold-scan-nets, not in the chain: it costs setup) | `build/flow/eco_hold/dme.odb` |
-| `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=drt` streams the routed database without the ECO, `FINAL_FROM=eco_hold` the hold ECO's | `build/flow/final/dme.odb`, `dme.gds` |
+| `make eco-hold` | port margins, transition, setup and hold repair on the routed database (changed nets timed on placement estimates), routing only the changed nets and the nets on scan pins | `build/flow/eco_hold/dme.odb` |
+| `make eco-vt` | setup repair by threshold swaps on the hold ECO's routed database, keeping every wire; the database that the final stage streams | `build/flow/eco_vt/dme.odb` |
+| `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=eco_hold`, `eco` or `drt` streams an earlier stage's database | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS, netlists, SPEF per process, SDC | `build/flow/views/` |
 
 The Liberty model is derived at `SS_eol`, because OpenROAD's model writer leaves the SDC's
