@@ -6,7 +6,7 @@ export FLOW_THREADS ?= 8
 .PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
 	check-clocks report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
-	four-state-gate-unreset eco-apply-broken signoff-full signoff \
+	four-state-gate-unreset eco-apply-broken eco-vt-broken report-detours signoff-full signoff \
 	test-model sram-models four-state signoff-function signoff-early check-floorplan ci
 
 # PHYSICAL FLOW
@@ -136,8 +136,19 @@ eco-apply-broken: route
 	grep -q "FLW-0135" build/checks/eco_broken/log
 	test ! -e build/checks/eco_broken/dme.odb
 
+# The threshold-swap stage on the hold ECO's database refuses the same swap.
+eco-vt-broken: eco-hold
+	mkdir -p build/checks/eco_vt_broken
+	rm -f build/checks/eco_vt_broken/dme.odb
+	ECO_DB=build/flow/eco_hold/dme.odb ECO_SWAPS=build/checks/eco_vt_broken/swaps.txt \
+	  $(OPENROAD_RUN) tests/cases/eco_swap_outline/outline_swap.tcl
+	! STAGE_DIR=build/checks/eco_vt_broken $(OPENROAD_RUN) flow/eco_vt_apply.tcl \
+	  > build/checks/eco_vt_broken/log 2>&1
+	grep -q "FLW-0174" build/checks/eco_vt_broken/log
+	test ! -e build/checks/eco_vt_broken/dme.odb
+
 OWN_CHECKS := check-derates check-clocks report-timing check-cells report-detours scan-shift scan-shift-broken \
-	four-state-gate four-state-gate-unreset eco-apply-broken
+	four-state-gate four-state-gate-unreset eco-apply-broken eco-vt-broken
 
 # FULL SIGN-OFF
 # Rebuilds everything from the checkout to GDS and the views, runs the sign-off command in

@@ -113,4 +113,29 @@ The hold ECO stage (flow/eco_hold.tcl) stops on a missing violation report of th
 (``FLW-0153``), on a net of that report that the database lacks (``FLW-0154``), on antenna
 violations (``FLW-0152``) and, in its retry on a pin without access point, on a router error of
 another kind, a pin that it cannot find or a net without wires (``FLW-0156`` to ``FLW-0158``).
-None of these has been seen to fail on a bad input yet, and the retry itself has not run.
+None of these has been seen to fail on a bad input yet. The retry itself ran in run
+eco-hold-margins (runs/second-pass.rst, section "Hold ECO with port margins").
+
+Threshold swaps on the hold ECO's database
+------------------------------------------
+
+``make eco-vt-broken`` writes the same swap list as ``make eco-apply-broken`` (a BUFx2 of the
+hold ECO's routed database turned into a wider BUFx4) and gives it to flow/eco_vt_apply.tcl,
+which must stop without writing a database. On the database of run eco-hold-estimates, with the
+target of the commit that records this, it stopped with::
+
+    [ERROR FLW-0174] 1 swapped cells changed outline or pins, first place42198
+
+Its stop on nets left without wires (``FLW-0175``), like the ECO stage's, has no broken case
+yet.
+
+Detours
+-------
+
+``make report-detours`` (flow/report_detours.tcl) stops on a database with no routed signal or
+clock net. Given the global-route database, it stopped with::
+
+    [ERROR FLW-0180] no routed signal or clock net over 10 um in build/flow/grt/dme.odb
+
+Its stop on nets over 10 um without wire in an otherwise routed database (``FLW-0181``) has no
+broken case yet.

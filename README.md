@@ -102,10 +102,10 @@ Known weaknesses, each also in signoff/pending where the sign-off command reads 
   read setup 9.8 ps better at SS_eol than the routed result; the threshold-swap stage after it
   (`make eco-vt`) closed that gap. Its setup repair runs without buffer removal, which stopped
   the incremental global router (GRT-0703).
-- The stops of the threshold-swap stage on the hold ECO's database (flow/eco_vt_apply.tcl) on a
-  swap that changes a cell's outline (FLW-0174) or leaves nets without wires (FLW-0175) are
-  copies of the ECO stage's stops; the first of these fails on the broken case of
-  `make eco-apply-broken`, but neither copy has been seen to fail itself. The
+- The threshold-swap stage on the hold ECO's database (flow/eco_vt_apply.tcl) stops on a swap
+  that changes a cell's outline (FLW-0174, seen to fail in `make eco-vt-broken`); its stop on
+  swaps that leave nets without wires (FLW-0175), like the ECO stage's, has not been seen to
+  fail on a bad input. The
   swap list keeps threshold twins only, so the 10 pin swaps that the repair also found are left
   out.
 - In the scan_shift mode the project's timing report reads hold up to 12 ps better than the
@@ -152,8 +152,8 @@ hand-off views, runs `signoff run signoff/dme.toml` in full, and then the projec
 the derate check, clock slew, skew and layers, timing at every corner fresh and aged, the SLVT
 share and utilization, the routed length of each net against its pins' half-perimeter
 (`make report-detours`), the scan shift simulation of the routed netlist through every chain and
-the four-state run on it, each with a broken input that must fail, and the ECO stage's swap
-check on a swap that changes a cell's outline. It takes several hours and
+the four-state run on it, each with a broken input that must fail, and both threshold-swap
+stages' check on a swap that changes a cell's outline. It takes several hours and
 runs outside CI; use `make -k signoff` to see every miss in one run.
 
 ## Tools
