@@ -3,7 +3,7 @@ STAGE := $(PYTHON) flow/stage.py
 # Placement and routing repeat exactly only at a fixed thread count.
 export FLOW_THREADS ?= 8
 
-.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt final views \
+.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt eco-slew eco-slew-vt final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
 	check-clocks report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
 	four-state-gate-unreset eco-apply-broken eco-vt-broken report-detours signoff-full signoff \
@@ -59,10 +59,30 @@ eco-hold: eco
 eco-vt: eco-hold
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_vt
 
-# FINAL_FROM=eco_hold, eco or drt streams an earlier stage's database (see flow/stage.py).
-FINAL_FROM ?= eco_vt
+# Repeaters along the routed wires of the nets over their transition limits; only the changed
+# nets (and every net on a scan pin) are routed again.
+eco-slew: eco-vt
+	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_slew
+
+# Threshold swaps on the transition ECO's database: its clock repeaters ahead of registers near
+# a hold miss, and setup; the wires stay.
+eco-slew-vt: eco-slew
+	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_slew_vt
+
+# FINAL_FROM=eco_slew, eco_vt, eco_hold, eco or drt streams an earlier stage's database (see
+# flow/stage.py).
+FINAL_FROM ?= eco_slew_vt
 export FINAL_FROM
-final: $(if $(filter drt,$(FINAL_FROM)),route,$(if $(filter eco,$(FINAL_FROM)),eco,$(if $(filter eco_hold,$(FINAL_FROM)),eco-hold,eco-vt)))
+FINAL_AFTER_drt := route
+FINAL_AFTER_eco := eco
+FINAL_AFTER_eco_hold := eco-hold
+FINAL_AFTER_eco_vt := eco-vt
+FINAL_AFTER_eco_slew := eco-slew
+FINAL_AFTER_eco_slew_vt := eco-slew-vt
+ifeq ($(FINAL_AFTER_$(FINAL_FROM)),)
+$(error FINAL_FROM=$(FINAL_FROM) names no stage with a database to stream)
+endif
+final: $(FINAL_AFTER_$(FINAL_FROM))
 	$(STAGE) final
 
 # HAND-OFF VIEWS

@@ -22,11 +22,12 @@ def openroad(script):
     return ["openroad", "-no_init", "-no_splash", "-exit", script]
 
 
-# The final stage streams the database of the last ECO, the threshold swaps on the hold ECO's
-# routed database (eco_vt). FINAL_FROM names an earlier stage's database instead: eco_hold, eco
-# (the threshold swaps on the routing stage's database) or drt (no ECO); the setting is part of
-# the stage's key.
-FINAL_FROM = os.environ.get("FINAL_FROM") or "eco_vt"
+# The final stage streams the database of the last ECO, the threshold swaps on the transition
+# ECO's routed database (eco_slew_vt). FINAL_FROM names an earlier stage's database instead:
+# eco_slew (the transition ECO), eco_vt (the threshold swaps on the hold ECO's database),
+# eco_hold, eco (the threshold swaps on the routing stage's database) or drt (no ECO); the
+# setting is part of the stage's key.
+FINAL_FROM = os.environ.get("FINAL_FROM") or "eco_slew_vt"
 
 # STAGES
 # Each stage is keyed on the content of its inputs and on its settings, never on dates.
@@ -112,6 +113,20 @@ STAGES = {
         "more": [openroad("flow/eco_vt_apply.tcl")],
         "outputs": ["eco_vt/dme.odb", "eco_vt/eco_vt.spef"],
     },
+    "eco_slew": {
+        "inputs": ["build/flow/eco_vt/dme.odb", "build/flow/eco_vt/eco_vt.spef",
+                   "flow/eco_slew.tcl", "flow/eco_slew_report.tcl", "flow/eco_route.tcl"] + CONSTRAINTS + COMMON,
+        "command": openroad("flow/eco_slew.tcl"),
+        "more": [openroad("flow/eco_slew_report.tcl")],
+        "outputs": ["eco_slew/dme.odb", "eco_slew/eco_slew.spef"],
+    },
+    "eco_slew_vt": {
+        "inputs": ["build/flow/eco_slew/dme.odb", "build/flow/eco_slew/eco_slew.spef",
+                   "flow/eco_slew_vt.tcl", "flow/eco_slew_vt_apply.tcl"] + CONSTRAINTS + COMMON,
+        "command": openroad("flow/eco_slew_vt.tcl"),
+        "more": [openroad("flow/eco_slew_vt_apply.tcl")],
+        "outputs": ["eco_slew_vt/dme.odb", "eco_slew_vt/eco_slew_vt.spef"],
+    },
     "final": {
         "inputs": [f"build/flow/{FINAL_FROM}/dme.odb", "flow/final.tcl", "flow/gds.py", "flow/power_sources.py",
                    "flow/layout_image.py"] + COMMON,
@@ -179,6 +194,8 @@ STAGE_SETTINGS = {
     "eco": ["FLOW_THREADS"],
     "eco_hold": ["FLOW_THREADS"],
     "eco_vt": ["FLOW_THREADS"],
+    "eco_slew": ["FLOW_THREADS"],
+    "eco_slew_vt": ["FLOW_THREADS"],
     "final": ["FLOW_THREADS", "FINAL_FROM"],
 }
 
