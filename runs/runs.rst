@@ -7,45 +7,51 @@ derate, 30 ps setup uncertainty), with ideal clocks and placement wire estimates
 placement, propagated clocks from the clock tree on, and global-route estimates from global
 routing. Hold is the worst of ``SS_eol`` and ``FF_eol`` once clocks propagate.
 
-=========================  ==========  =========  ========  ==========  ========  ========  ========  ============
-run                        POSITIONS   stage      WNS (ps)  TNS (ps)    hold      overflow  DRC       utilization
-=========================  ==========  =========  ========  ==========  ========  ========  ========  ============
-place-p4-first             4           place      -225.5    -37,473     not read  not run   not run   53.6%
-place-p3-loader-mux        3           place      -72.4     -6,464      not read  not run   not run   53.4%
-place-p3-loader-head       3           place      +26.9     0           +9.7      not run   not run   53.5%
-place-p3-routing-layers    3           place      -39.1     -213        +9.7      not run   not run   53.5%
-place-p3-offset-register   3           place      +23.1     0           +9.5      not run   not run   53.2%
-place-p3-register-reset    3           place      -20.7     -46.5       not read  not run   not run   53.3%
-cts-second-tree            3           cts        -90.7     -1,241.7    -47.2     not run   not run   not read
-place-p3-output-enable     3           place      +14.0     0           not read  not run   not run   53.1%
-cts-balanced               3           cts        -94.3     -4,412.1    -2.9      not run   not run   not read
-grt-balanced               3           grt        -54.9     -1,871.0    +8.1      0         not run   not read
-route-balanced             3           route      not read  not read    not read  0         3 (DRT)   not read
-route-fill                 3           route      -32.9     -545.1      -7.3      0         3 (DRT)   not read
-eco-full                   3           eco        -91.1     -1,442.2    -113.5    0         3 (DRT)   not read
-eco-vt                     3           eco        +6.0      0           -7.3      0         3 (DRT)   not read
-place-p3-register-names    3           place      -31.3     -1,059.5    not read  not run   not run   53.1%
-place-second-pass          3           place      +25.7     0           not read  not run   not run   53.2%
-cts-clones                 3           cts        -78.8     -5,377.3    +10.5     not run   not run   not read
-cts-repeaters              3           cts        +1.5      0           -76.3     not run   not run   not read
-cts-nested                 3           cts        +1.3      0           -24.5     not run   not run   not read
-grt-margin20               3           grt        -8.5      -123.4      stopped   0         not run   not read
-grt-margin15               3           grt        -16.1     -309.1      -49.8     0         not run   not read
-route-second-pass          3           route      stopped   stopped     stopped   0         35,631    not read
-route-second-pass-full     3           route      not read  not read    not read  0         2 (DRT)   not read
-eco-second-pass            3           eco        +0.2      0           -39.9     0         2 (DRT)   57.2%
-eco-hold-second-pass       3           eco_hold   failed    failed      failed    0         failed    not read
-eco-hold-trial             3           eco_hold   stopped   stopped     stopped   0         stopped   not read
-eco-hold-margins           3           eco_hold   stopped   stopped     stopped   0         stopped   not read
-eco-hold-padding           3           eco_hold   stopped   stopped     stopped   0         stopped   not read
-eco-hold-precleared        3           eco_hold   stopped   stopped     stopped   0         stopped   not read
-eco-hold-scan-nets         3           eco_hold   -55.4     -640.8      +10.1     0         2 (DRT)   not read
-eco-hold-est-first         3           eco_hold   stopped   stopped     stopped   0         stopped   not read
-eco-hold-unbuffer          3           eco_hold   stopped   stopped     stopped   0         stopped   not read
-eco-hold-trial-estimates   3           eco_hold   +0.2      0           +10.0     0         not run   not read
-eco-hold-estimates         3           eco_hold   -9.6      -35.9       +10.0     0         0 (DRT)   not read
-eco-vt-hold                3           eco_vt     -0.4      -0.6        +10.0     0         0 (DRT)   57.4%
-=========================  ==========  =========  ========  ==========  ========  ========  ========  ============
+=========================  ==========  ===========  ========  ==========  ========  ========  ========  ============
+run                        POSITIONS   stage        WNS (ps)  TNS (ps)    hold      overflow  DRC       utilization
+=========================  ==========  ===========  ========  ==========  ========  ========  ========  ============
+place-p4-first             4           place        -225.5    -37,473     not read  not run   not run   53.6%
+place-p3-loader-mux        3           place        -72.4     -6,464      not read  not run   not run   53.4%
+place-p3-loader-head       3           place        +26.9     0           +9.7      not run   not run   53.5%
+place-p3-routing-layers    3           place        -39.1     -213        +9.7      not run   not run   53.5%
+place-p3-offset-register   3           place        +23.1     0           +9.5      not run   not run   53.2%
+place-p3-register-reset    3           place        -20.7     -46.5       not read  not run   not run   53.3%
+cts-second-tree            3           cts          -90.7     -1,241.7    -47.2     not run   not run   not read
+place-p3-output-enable     3           place        +14.0     0           not read  not run   not run   53.1%
+cts-balanced               3           cts          -94.3     -4,412.1    -2.9      not run   not run   not read
+grt-balanced               3           grt          -54.9     -1,871.0    +8.1      0         not run   not read
+route-balanced             3           route        not read  not read    not read  0         3 (DRT)   not read
+route-fill                 3           route        -32.9     -545.1      -7.3      0         3 (DRT)   not read
+eco-full                   3           eco          -91.1     -1,442.2    -113.5    0         3 (DRT)   not read
+eco-vt                     3           eco          +6.0      0           -7.3      0         3 (DRT)   not read
+place-p3-register-names    3           place        -31.3     -1,059.5    not read  not run   not run   53.1%
+place-second-pass          3           place        +25.7     0           not read  not run   not run   53.2%
+cts-clones                 3           cts          -78.8     -5,377.3    +10.5     not run   not run   not read
+cts-repeaters              3           cts          +1.5      0           -76.3     not run   not run   not read
+cts-nested                 3           cts          +1.3      0           -24.5     not run   not run   not read
+grt-margin20               3           grt          -8.5      -123.4      stopped   0         not run   not read
+grt-margin15               3           grt          -16.1     -309.1      -49.8     0         not run   not read
+route-second-pass          3           route        stopped   stopped     stopped   0         35,631    not read
+route-second-pass-full     3           route        not read  not read    not read  0         2 (DRT)   not read
+eco-second-pass            3           eco          +0.2      0           -39.9     0         2 (DRT)   57.2%
+eco-hold-second-pass       3           eco_hold     failed    failed      failed    0         failed    not read
+eco-hold-trial             3           eco_hold     stopped   stopped     stopped   0         stopped   not read
+eco-hold-margins           3           eco_hold     stopped   stopped     stopped   0         stopped   not read
+eco-hold-padding           3           eco_hold     stopped   stopped     stopped   0         stopped   not read
+eco-hold-precleared        3           eco_hold     stopped   stopped     stopped   0         stopped   not read
+eco-hold-scan-nets         3           eco_hold     -55.4     -640.8      +10.1     0         2 (DRT)   not read
+eco-hold-est-first         3           eco_hold     stopped   stopped     stopped   0         stopped   not read
+eco-hold-unbuffer          3           eco_hold     stopped   stopped     stopped   0         stopped   not read
+eco-hold-trial-estimates   3           eco_hold     +0.2      0           +10.0     0         not run   not read
+eco-hold-estimates         3           eco_hold     -9.6      -35.9       +10.0     0         0 (DRT)   not read
+eco-vt-hold                3           eco_vt       -0.4      -0.6        +10.0     0         0 (DRT)   57.4%
+eco-slew-trial-first       3           eco_slew     -5.1      -36.7       +5.4      not run   not run   not read
+eco-slew-trial-clocks      3           eco_slew     -41.6     -1,348.4    -16.4     not run   not run   not read
+eco-slew-trial-data        3           eco_slew     -0.4      -0.6        +10.0     not run   not run   not read
+eco-slew-trial-leaves      3           eco_slew     -0.4      -0.6        +7.9      not run   not run   not read
+eco-slew                   3           eco_slew     -3.3      -17.7       -13.0     not read  0 (DRT)   not read
+eco-slew-vt                3           eco_slew_vt  -3.3      -15.4       +2.8      not read  0 (DRT)   57.4%
+=========================  ==========  ===========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
 repair buffers):
@@ -122,3 +128,10 @@ gives the session's estimate after legalization). eco-hold-estimates is that sta
 end, and eco-vt-hold the threshold swaps of commit 44b5c57 on its database, whose database the
 final stage now streams; their WNS, TNS and hold are the stages' own extractions, and
 "Second pass" gives all five.
+eco-slew-trial-first, eco-slew-trial-clocks, eco-slew-trial-data and eco-slew-trial-leaves are
+trials of the transition ECO of flow/eco_slew.tcl on the database of eco-vt-hold, stopped after
+legalization (``ECO_SLEW_TRIAL``); their figures are the session's estimates. eco-slew is that
+stage run to its end with the last trial's choice, and eco-slew-vt the threshold swaps of
+flow/eco_slew_vt.tcl on its database, whose database the final stage streams; their WNS, TNS
+and hold are the stages' own extractions, and "Second pass" gives all six. The overflow of their
+incremental global routes was not read.

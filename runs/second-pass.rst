@@ -385,6 +385,86 @@ is in placement (drivers beside their sinks, a region for the window registers) 
 that reads the routed wire. The report stops on a database without routed nets (seen on the
 global-route database: ``FLW-0180``).
 
+Repeaters along the routed wires
+--------------------------------
+
+The stage ``eco_slew`` (flow/eco_slew.tcl, flow/eco_route.tcl and flow/eco_slew_report.tcl)
+repairs transitions on the routed database of run eco-vt-hold with the wires in view. It reads
+each net over the limit as the tree of its routed wire, from its driver, and puts repeaters on
+points of the old route so that no driver carries more than a set length of wire below it
+(70 um for data nets, with ``BUFx4``; 45 um for clock leaf nets, with the leaf driver's own
+master). Every other cell is locked in legalization, and only the changed nets and the nets on
+scan pins are routed again, as in the hold ECO. Four trials stopped before routing
+(``ECO_SLEW_TRIAL``) chose what it acts on; their figures are the session's estimates (the
+extraction of run eco-vt-hold for unchanged nets, placement estimates for new ones):
+
+=====================  ========================================  ==========  ============  ===========  ===============
+trial                  nets                                      repeaters   setup SS_eol  hold FF_eol  pins over 80 ps
+=====================  ========================================  ==========  ============  ===========  ===============
+before (eco-vt-hold)   \-                                        0           -0.4          +10.0        121
+eco-slew-trial-first   data limit on every pin                   98 on 65    -5.1          +5.4         10
+eco-slew-trial-clocks  data nets and every clock net over 42 ps  165 on 101  -41.6         -16.4        9
+eco-slew-trial-data    data nets only                            68 on 45    -0.4          +10.0        66
+eco-slew-trial-leaves  data nets and clock leaf nets over 50 ps  94 on 59    -0.4          +7.9         24
+=====================  ========================================  ==========  ============  ===========  ===============
+
+In the first trial the clock nets went in as data nets: the SDC's clock-path limit does not
+reach the tree's pins in a session on the routed database (the timer gives them the data limit),
+so the stage now finds the tree from the clock sources, as ``make check-clocks`` does, and reads
+its pins one by one. Repeaters on every tree net over the clock limit (the second trial, 97 of
+them on 56 clock nets, trunk and gate nets among them) moved the clock arrivals of whole
+branches: setup fell to -41.6 ps (``u_compare.aln_match_bits[16]`` to ``u_selector.sel[106]``)
+and hold to -16.4 ps. On data nets alone nothing moved, and 60 of the 66 pins left over 80 ps
+were on clock nets. With the clock leaf nets as well (the fourth trial, 26 repeaters on 14 leaf
+nets), no register clock pin stayed over 50 ps at ``SS_eol``; the pins left are the inputs of
+trunk, split, delay and SRAM clock buffers and of two gate clones, and six data pins whose nets
+are short but heavily loaded (``u_loader.in_beat[63]``'s QN, 81.2 ps).
+
+Run eco-slew is the stage run to its end with the fourth trial's choice (1:35:12 for the stage,
+1:28:34 of it in the detailed router at 12 threads, peak 42.0 GB): 94 repeaters on 59 nets,
+legalization moves of 0.53 um at the median and 8.86 um at most, 153 changed nets and 10,565 nets
+on scan pins routed again. The router's markers after each iteration were 15,194, 1,596, 1,212,
+78, 29, 25, 25 and 0; no antenna violation. On the stage's own extraction::
+
+    before SS_eol setup_worst_ps -0.4 setup_tns_ps -0.6 hold_worst_ps 27.7 hold_tns_ps 0.0
+    before FF_eol setup_worst_ps 141.4 setup_tns_ps 0.0 hold_worst_ps 10.0 hold_tns_ps 0.0
+    after SS_eol setup_worst_ps -3.3 setup_tns_ps -17.7 hold_worst_ps -13.0 hold_tns_ps -13.0
+    after FF_eol setup_worst_ps 139.0 setup_tns_ps 0.0 hold_worst_ps -2.9 hold_tns_ps -2.9
+    after pins_over_transition_limits 27
+
+The routed repeaters held what the estimate promised for transitions (27 pins over 80 ps at
+``SS_eol`` against 121 before), but two registers missed hold: ``g_bank[7].ext_word[115]``
+(-13.0 ps at ``SS_eol``, from ``u_ref_bank[7]``'s read data) and ``g_bank[7].ext_word[22]``
+(-2.9 ps at ``FF_eol``). Both hang behind a chain of four repeaters on the leaf net
+``clknet_2_3__leaf_clknet_gate_clone_75``, whose 189.7 ps detour they replace; the chain clocks
+them later than the detour did (737.6 ps at ``SS_eol``, against 467.8 ps at the bank's clock pin).
+
+Swaps after the transition ECO
+------------------------------
+
+The stage ``eco_slew_vt`` (flow/eco_slew_vt.tcl and flow/eco_slew_vt_apply.tcl) mends that with
+threshold swaps, which keep every wire: the repeaters on the clock path of each register within
+8 ps of a hold miss, and the leaf driver ahead of them, take their SLVT twins, and the setup
+repair then swaps thresholds alone (``repair_timing -setup -setup_margin 5 -sequence vt_swap``).
+The swaps are made on the routed database with the threshold-swap stage's checks (outlines, pin
+shapes and routed nets unchanged), and the stage extracts again. Run eco-slew-vt::
+
+    hold_end ...g_bank[7].ext_word[115]$_DFF_P_/D -13.0 slew_eco_2 slew_eco_3 slew_eco_4 slew_eco_5 clkbuf_2_3__f_clknet_gate_clone_75
+    hold_end ...g_bank[7].ext_word[22]$_DFF_P_/SI -2.9 slew_eco_2 slew_eco_3 slew_eco_4 slew_eco_5 clkbuf_2_3__f_clknet_gate_clone_75
+    hold_swaps 14
+    swaps 18
+    after SS_eol setup_worst_ps -3.3 setup_tns_ps -15.4 hold_worst_ps 8.3
+    after FF_eol setup_worst_ps 139.0 setup_tns_ps 0.0 hold_worst_ps 2.8
+
+Hold is met on the stage's extraction (+8.3 ps at ``SS_eol``, +2.8 ps at ``FF_eol`` on
+``g_bank[7].ext_word[22]``'s scan input). The setup misses left are the input paths from
+``m_axis_tready`` to ``u_out_fifo`` (-3.3 ps), which this session counts from a register near
+the mean clock arrival that the sign-off command does not choose (section "Threshold swaps on
+the routed database"). The final stage streams this database from commit d3cd00d on. In run signoff-eco-slew
+(runs/signoff.rst) the command reads setup +5.4 ps and hold +2.8 ps at worst, the clock
+transitions at the register clock pins pass (43.8 ps at TT against 230.8 ps before), 27 pins stay
+over the 80 ps limit at SS (121 before), and the clock skew rose from 157.6 to 221.4 ps.
+
 Sign-off
 --------
 

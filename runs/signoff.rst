@@ -313,3 +313,93 @@ The project's own checks on the same database, run as ``make -k`` after the comm
   clock transitions (runs/second-pass.rst, section "Detours on routed nets").
 
 The layout picture runs/final.png is drawn by flow/layout_image.py from this final database.
+
+Run signoff-eco-slew
+--------------------
+
+``signoff run signoff/dme.toml -j 7 --record --out build/signoff/full``, in full, on the
+database of run eco-slew-vt (the transition ECO of flow/eco_slew.tcl, run eco-slew, then the
+threshold swaps of flow/eco_slew_vt.tcl; runs/second-pass.rst, sections "Repeaters along the
+routed wires" and "Swaps after the transition ECO"), streamed by ``make final views`` with the
+flow of commit d3cd00d, both modes at all six corners, about 26 minutes. A first run on the same
+database failed only on the pending row of the clock transitions, which no longer failed
+(``nothing fails under the pending row dme:clocks:slew/*: remove the row``); the row was removed,
+the other two brought to this database's figures, and the command run again. Its verdict::
+
+    SIGNOFF OPEN dme (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Slack, routing, RTL comparison, crossings, drop, DRC and LVS pass, and the clock transitions at
+the register clock pins now pass as well (43.8 ps at TT against 50, 0 of 9,691 pins over;
+230.8 ps on 77 pins in run signoff-eco-vt). Setup and hold slack by corner, in ps (the worst of
+register and output setup; no endpoint misses in either mode):
+
+=========  ==========  =========  =================  =================
+corner     func setup  func hold  scan_shift setup   scan_shift hold
+=========  ==========  =========  =================  =================
+SS         +49.9       +34.0      +6,570             +34.0
+SS_eol     +5.4        +8.3       +6,552             +8.3
+TT         +159.8      +19.4      +6,677             +19.4
+TT_eol     +138.5      +9.9       +6,665             +9.9
+FF         +200.8      +13.2      +6,737             +13.2
+FF_eol     +183.6      +2.8       +6,728             +2.8
+=========  ==========  =========  =================  =================
+
+The worst setup at SS_eol is ``u_extension.returned[34]`` to ``compared[14]`` (+5.4 ps); the
+input paths from ``m_axis_tready``, which the flow's session read at -3.3 ps, pass at every
+corner and are the worst setup at TT and FF (+159.8 and +200.8 ps). Output setup to
+``s_axis_tready`` passes with +39.4 ps at SS_eol. The worst hold is
+``u_ref_bank[7]``'s read data into ``g_bank[7].ext_word[115]`` at SS and SS_eol (+8.3 ps), the
+register behind the transition ECO's chain of clock repeaters that the swaps clocked earlier,
+and ``g_bank[4].window_word[115]`` into ``g_bank[7].ext_word[22]``'s scan input at FF_eol
+(+2.8 ps), behind the same chain; the flow's session read both alike.
+
+The command's lines for what stays open::
+
+    fail port_skew/func/SS_eol/core_clk: 0.051163 ns (at most 0.05), u_out_fifo.marker_head[2]$_SDFFE_PP0P_/CLK at 0.4686, mean 0.5198; 4 of 186 port registers over
+    fail port_skew/func/SS/core_clk: 0.050713 ns (at most 0.05), u_out_fifo.marker_head[2]$_SDFFE_PP0P_/CLK at 0.458, mean 0.5087; 4 of 186 port registers over
+    fail slew/func/SS: 27 pins over; worst clkbuf_split_141/A 0.1476 ns (at most 0.08), clkbuf_delay_544/A 0.1449 ns (at most 0.08)
+    fail slew/func/TT: 11 pins over; worst clkbuf_delay_544/A 0.143 ns (at most 0.08), clkbuf_delay_548/A 0.1419 ns (at most 0.08)
+    pass slew/func/TT: 43.773 ps (at most 50), u_encoder_core.u_ref_crossbar.g_bank[2].window_word[125]$_DFF_P_/CLK; 0 of 9691 pins over
+    pass drop/VDD: 1.7371 % (at most 2), 12.2 mV at clkbuf_sram_15_1 (131.49, 85.05)
+
+Of the 27 pins over 80 ps at SS, 18 lie on clock tree nets above the leaves (inputs of trunk,
+split, delay, repeat and SRAM clock buffers, and the outputs of ``clkgate_clone_67`` and
+``clkgate_clone_74``), which the transition ECO leaves to the tree, and nine are data pins of
+short, heavily loaded nets (at most 86.1 ps).
+
+Other figures of the run (the command's own): DRC no marker in the 258 rules judged (101,127
+markers in rules that stock blocks break too), no router marker, LVS no short and no open over
+99,687 nets, static drop 1.737% on VDD and 1.735% on VSS, power 116.7 mW at TT on the bench's
+workload (86.6 mW in the SRAMs), clock skew 221.4 ps (157.6 ps in run signoff-eco-vt), port
+skew 51.2 ps, 824,934 um of wire and 1,054,047 vias. runs/signoff.csv holds the 20 figures that
+the command recorded.
+
+The clock skew rose because the leaf repeaters clock the registers at the end of the longest
+detours later than their detoured wires did: the chain of four repeaters on
+``clknet_3_1__leaf_clknet_gate_clone_47`` moves ``g_bank[1].ext_word[34]``'s clock, already the
+latest arrival of the tree, later still (the project's spread at SS_eol, from the same flip-flop,
+went from 173.1 to 243.3 ps).
+
+The project's own checks on the same database, run as ``make -k`` alongside the command:
+
+- ``check-derates``, ``check-cells`` (SLVT 1.5%, 1,491 of 98,089 cells; utilization 57.4% over
+  the L), ``scan-shift`` through all eight chains and its broken-chain case,
+  ``four-state-gate`` with its unreset case, ``eco-apply-broken`` and ``eco-vt-broken`` passed.
+- ``report-timing`` agrees with the command at every corner in the functional mode. In the
+  scan_shift mode it reads hold the same at SS, TT and FF, and better at TT_eol (+16.3 against
+  +9.9 ps), SS_eol (+33.2 against +8.3 ps) and FF_eol (+6.7 against +2.8 ps). The command's worst
+  scan_shift hold at SS_eol is a path into a D pin (``g_bank[7].ext_word[115]/D``), the same as in
+  the functional mode; the project's report holds ``scan_en`` at 1 by case analysis, and its worst
+  scan_shift paths end on scan inputs, so the difference lies in the paths into D pins that the
+  command still times in shift. That reading comes from the endpoints of the two reports, not
+  from a path-by-path comparison.
+- ``check-clocks`` failed: 74 clock pins over 50 ps at SS (163 in run signoff-eco-vt; worst
+  147.6 ps at ``clkbuf_split_141/A``), 42 at TT and 26 at FF; a spread of 243.3 ps at SS_eol
+  from ``u_ref_bank[0]``'s clock pin to ``g_bank[1].ext_word[34]``'s (173.1 ps before) and 175.1 ps
+  at FF; and 121 trunk nets with wire below M5 beyond pin access (101 before), up to 65.1 um
+  (``clknet_sram_15_1``), ten of them the nets between the ECO's clock repeaters, which the check
+  counts as trunk since they drive a buffer.
+- ``report-detours``: 59 of 21,455 signal and clock nets over 10 um route at more than 2.5 times
+  their pins' half-perimeter (97 before; median 1.04, 99th percentile 2.10).
+
+The layout picture runs/final.png is drawn by flow/layout_image.py from this final database.

@@ -19,26 +19,32 @@ and the review table are in doc/. Run records and the table of runs are in runs/
 
 Not signed off: two checks stay open. The whole flow runs from the RTL to a routed, filled
 database, its GDS and the hand-off views, and `signoff run signoff/dme.toml` has been run in full
-on it, both modes at all six corners. The figures below come from run signoff-eco-vt
+on it, both modes at all six corners. The figures below come from run signoff-eco-slew
 (runs/signoff.rst): the RTL of commit 9408aae with the synthesis of commit fd0e687, placed and
 routed by the second pass (runs/second-pass.rst), repaired on the routed database by the hold
-ECO of commit 3fdffb4 and the threshold swaps of commit 44b5c57, and streamed by the flow of
-commit 44b5c57. Its verdict is SIGNOFF OPEN (27 passed; open: clocks, electrical): setup and
-hold are met at every corner in both modes (worst setup +5.1 ps at SS_eol, worst hold +6.6 ps at
-FF_eol), the router left no marker, and DRC, LVS, drop, crossings and the RTL comparison pass.
-Every miss is listed in signoff/pending with its figure: clock transitions (230.8 ps against 50
-on 77 clock pins), port skew (50.6 ps against 50 on 4 of 186 port registers) and data
-transitions (121 pins over 80 ps at SS, worst 429.1 ps).
+ECO of commit 3fdffb4, the threshold swaps of commit 44b5c57, and the transition ECO and its
+threshold swaps of commit d3cd00d, and streamed by the flow of commit d3cd00d. Its verdict is
+SIGNOFF OPEN (open: clocks, electrical): setup and hold are met at every corner in both modes
+(worst setup +5.4 ps at SS_eol, worst hold +2.8 ps at FF_eol), the clock transitions at the
+register clock pins pass (43.8 ps at TT), the router left no marker, and DRC, LVS, drop,
+crossings and the RTL comparison pass. Every miss is listed in signoff/pending with its figure:
+port skew (51.2 ps against 50 on 4 of 186 port registers) and transitions (27 pins over 80 ps at
+SS, worst 147.6 ps, 18 of them on clock tree nets above the leaves).
 
-The routed database is repaired in three ECO stages, each on the one before: threshold swaps
-on the routing stage's database (`make eco`), transition, setup and hold repair with only the
-changed nets routed again (`make eco-hold`, flow/eco_hold.tcl), and threshold swaps on its
-database (`make eco-vt`), which the final stage streams. Against run signoff-second-pass, the
-previous full run on the first ECO's database, hold (-39.9 ps at FF_eol, 81 endpoints), output
-setup (-37.1 ps at SS_eol) and the router's marker at the notch are gone; the transitions and
-the clock tree are as they were, for a cause found in the routed wires: 97 nets route at more
-than 2.5 times their pins' half-perimeter (`make report-detours`), among them the nets of the
-worst clock and data transitions.
+The routed database is repaired in five ECO stages, each on the one before: threshold swaps on
+the routing stage's database (`make eco`), transition, setup and hold repair with only the
+changed nets routed again (`make eco-hold`, flow/eco_hold.tcl), threshold swaps on its database
+(`make eco-vt`), repeaters along the routed wire of each data net and clock leaf net over its
+transition limit (`make eco-slew`, flow/eco_slew.tcl), and threshold swaps on that database for
+the hold of the registers behind its clock repeaters and for setup (`make eco-slew-vt`), which
+the final stage streams. The worst transitions came from detours: nets that the router led
+round the notch's corner and the SRAMs at three to five times their pins' half-perimeter
+(`make report-detours`), which a repair that plans on Steiner trees does not see. Against run
+signoff-eco-vt, the previous full run, the clock transitions at the register pins fell from
+230.8 to 43.8 ps and pass, and the pins over the data limit at SS from 121 (worst 429.1 ps) to
+27 (worst 147.6 ps); the clock skew rose from 157.6 to 221.4 ps, since the leaf repeaters clock
+the registers at the end of the longest detours later than their wires did, and the worst hold
+fell from +6.6 to +2.8 ps at FF_eol.
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
@@ -48,23 +54,24 @@ the routed block is the whole block's timing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| function | every bench run passes on the RTL | 16 of 16 items, 12 runs; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | run signoff-eco-vt |
-| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | run signoff-eco-vt |
-| mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 80.0%); survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | run signoff-eco-vt |
+| function | every bench run passes on the RTL | 16 of 16 items, 12 runs; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | run signoff-eco-slew |
+| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | run signoff-eco-slew |
+| mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 80.0%); survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | run signoff-eco-slew |
 | throughput, 8 KB target | 3,000 cycles at 4 positions (4,000 at 3) | 2,753 cycles at 3 (2,064 scaled to 4) | bench `FIGURE target_cycles` |
-| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 97,995 placed cells (60,754 logic cells by the command's count) | run signoff-eco-vt |
-| setup, functional mode | 0 ps at every corner | met: +5.1 ps at SS_eol, +49.1 ps at SS, +139.0 ps at TT_eol, +160.3 ps at TT, +183.9 ps at FF_eol, +201.0 ps at FF; output setup +38.4 ps at SS_eol | run signoff-eco-vt |
-| hold, functional mode | 0 ps at every corner | met: +6.6 ps at FF_eol, +13.2 ps at FF, +10.8 ps at TT_eol, +19.4 ps at TT, +21.3 ps at SS_eol, +34.3 ps at SS | run signoff-eco-vt |
-| hold, scan shift | 0 ps | met: +6.6 ps at FF_eol; setup +6,551 ps or more | run signoff-eco-vt |
-| clock skew | 80 ps | 157.6 ps (the command's figure); own check 173.1 ps at SS_eol including SRAM clock pins; port skew 50.6 ps against 50 | run signoff-eco-vt, `make check-clocks` |
-| clock transition | 50 ps | 230.8 ps at TT on 77 clock pins; own check finds 163 pins over 50 ps at SS, worst 231.9 ps | run signoff-eco-vt, `make check-clocks` |
-| clock layers | trunk on M5 to M7 | 101 trunk nets with wire on M4 and below beyond pin access, up to 65.1 um | `make check-clocks` on the database of run signoff-eco-vt |
-| SLVT share | at most 25% | 1.5% (1,473 of 97,995 cells) | `make check-cells` on the database of run signoff-eco-vt |
-| signal layers | M1 to M7 | routed on M2 to M7 | run signoff-eco-vt |
-| static drop per rail | 2% | 1.739% VDD, 1.737% VSS at 116.7 mW (TT, bench workload) | run signoff-eco-vt |
-| utilization over the L | 50% at the start | 57.4% over the L (cells, taps and macros) | `make check-cells` on the database of run signoff-eco-vt |
-| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged (100,907 in rules that stock blocks break too); LVS no open or short over 99,593 nets; no router marker | run signoff-eco-vt |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: clocks, electrical) | run signoff-eco-vt |
+| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 98,089 placed cells (60,754 logic cells by the command's count) | run signoff-eco-slew, `make check-cells` |
+| setup, functional mode | 0 ps at every corner | met: +5.4 ps at SS_eol, +49.9 ps at SS, +138.5 ps at TT_eol, +159.8 ps at TT, +183.6 ps at FF_eol, +200.8 ps at FF; output setup +39.4 ps at SS_eol | run signoff-eco-slew |
+| hold, functional mode | 0 ps at every corner | met: +2.8 ps at FF_eol, +13.2 ps at FF, +9.9 ps at TT_eol, +19.4 ps at TT, +8.3 ps at SS_eol, +34.0 ps at SS | run signoff-eco-slew |
+| hold, scan shift | 0 ps | met: +2.8 ps at FF_eol; setup +6,552 ps or more | run signoff-eco-slew |
+| clock skew | 80 ps | 221.4 ps (the command's figure; 157.6 ps before the transition ECO); own check 243.3 ps at SS_eol including SRAM clock pins; port skew 51.2 ps against 50 | run signoff-eco-slew, `make check-clocks` |
+| clock transition | 50 ps | met at the register clock pins: 43.8 ps at TT, 0 of 9,691 pins over (the command); own check, which also reads the tree's buffer and gate pins at every corner, finds 74 pins over 50 ps at SS and 42 at TT, worst 147.6 ps | run signoff-eco-slew, `make check-clocks` |
+| data transition | 80 ps | 27 pins over at SS, worst 147.6 ps (121 and 429.1 ps before the transition ECO): 18 on clock tree nets above the leaves, nine data pins of at most 86.1 ps | run signoff-eco-slew |
+| clock layers | trunk on M5 to M7 | 121 trunk nets with wire on M4 and below beyond pin access, up to 65.1 um (ten of them between the transition ECO's clock repeaters) | `make check-clocks` on the database of run signoff-eco-slew |
+| SLVT share | at most 25% | 1.5% (1,491 of 98,089 cells) | `make check-cells` on the database of run signoff-eco-slew |
+| signal layers | M1 to M7 | routed on M2 to M7 | run signoff-eco-slew |
+| static drop per rail | 2% | 1.737% VDD, 1.735% VSS at 116.7 mW (TT, bench workload) | run signoff-eco-slew |
+| utilization over the L | 50% at the start | 57.4% over the L (cells, taps and macros) | `make check-cells` on the database of run signoff-eco-slew |
+| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged (101,127 in rules that stock blocks break too); LVS no open or short over 99,687 nets; no router marker | run signoff-eco-slew |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: clocks, electrical) | run signoff-eco-slew |
 
 The outline that 50% utilization over the L gives from the measured area (8,699 um2 of cells
 with scan twins and 16,152 um2 of macros, 49,702 um2 of core) is a 323.244 x 215.460 um
@@ -73,18 +80,20 @@ and 52,235 um2 of die.
 
 Known weaknesses, each also in signoff/pending where the sign-off command reads it:
 
-- The clock tree of the second pass has leaf nets behind the reference crossbar's gate clones
-  that route at three to four times their pins' half-perimeter
-  (`clknet_3_1__leaf_clknet_gate_clone_47`: 176.7 um of wire for 47.3 um), which gives 230.8 ps
-  of transition at every corner, 101 trunk nets with wire on M2 to M4 beyond pin access, and a
-  skew of 157.6 ps by the command's figure. The repeaters act only beyond 50 um, and the
-  placement estimate counts every clock wire at M5's resistance; the global routes of the gate
-  clones' nets and gated leaf nets cost up to 57 ps of hold against it at FF_eol.
-- Data transitions: 97 signal and clock nets route at more than 2.5 times their pins'
-  half-perimeter (`make report-detours`; median 1.04), among them reference bank 3's read data
-  and the buffers that carry bank read data past the notch's corner to the window registers
-  (429.1 ps at `g_bank[0].window_word[44]`). The transition repair plans on Steiner trees and
-  does not see a detour; the cure is in placement.
+- The clock tree of the second pass has nets that route at three to five times their pins'
+  half-perimeter round the notch's corner and the SRAMs. The transition ECO (`make eco-slew`)
+  put repeaters on the 14 leaf nets among them, which brought the register clock pins under
+  50 ps, but it clocks the registers at the end of the longest detours later than their wires
+  did: the command's skew rose from 157.6 to 221.4 ps, and `g_bank[7].ext_word[115]` and
+  `ext_word[22]` missed hold until the threshold swaps of `make eco-slew-vt` clocked them earlier
+  (now +8.3 ps at SS_eol and +2.8 ps at FF_eol, the thinnest hold of the block). The tree's nets
+  above the leaves (trunk, split, delay, repeat and SRAM feeds, two gate clones) keep their
+  detours and 18 transitions over 80 ps at SS, up to 147.6 ps, and 121 trunk nets have wire on M2
+  to M4 beyond pin access. Repeaters there moved whole branches (run eco-slew-trial-clocks: setup
+  -41.6 ps, hold -16.4 ps estimated), so the cure is in placement and the tree.
+- Data transitions: nine pins stay over 80 ps at SS (at most 86.1 ps), on short nets with
+  heavy loads (`u_loader.in_beat[63]`'s QN), which the transition ECO, acting on wire length
+  only, leaves alone.
 - The port budgets count from the clock pin of one register near the mean clock arrival, and the
   flow's two-corner session and the sign-off command, one corner at a time on its own
   extraction, choose different registers: on the second pass the flow read the hold of
@@ -92,8 +101,9 @@ Known weaknesses, each also in signoff/pending where the sign-off command reads 
   `s_axis_tready` 57 ps better at SS_eol than run signoff-second-pass. The hold ECO covers this
   with margins of 40 ps (hold, registers behind inputs) and 60 ps (setup, output paths), taken
   from these two paths, not from the command's choice of register. The margins are wider than
-  the need on some paths: the input paths from `m_axis_tready` that the flow read at -0.4 ps
-  pass in run signoff-eco-vt.
+  the need on some paths: the input paths from `m_axis_tready` that the flow's sessions read at
+  -3.3 ps pass in run signoff-eco-slew, where the worst setup at SS_eol is a register path
+  (+5.4 ps).
 - The transition, setup and hold ECO (`make eco-hold`) routes only the changed nets, but the
   router still walks every tile at the full routing's pace and memory (1:18 and 42 GB at 12
   threads in run eco-hold-estimates). It stops on scan pins of untouched flip-flops without
@@ -108,8 +118,21 @@ Known weaknesses, each also in signoff/pending where the sign-off command reads 
   fail on a bad input. The
   swap list keeps threshold twins only, so the 10 pin swaps that the repair also found are left
   out.
-- In the scan_shift mode the project's timing report reads hold up to 12 ps better than the
-  command at TT_eol and SS_eol (run signoff-eco-vt); the difference is not yet traced.
+- In the scan_shift mode the project's timing report reads hold better than the command at
+  TT_eol, SS_eol and FF_eol (+33.2 against +8.3 ps at SS_eol, run signoff-eco-slew). The
+  command's worst shift-mode hold ends on a D pin, the same path as in the functional mode,
+  while the project's report holds `scan_en` at 1 and its worst paths end on scan inputs; this
+  reading comes from the two reports' endpoints, not from a path-by-path comparison.
+- The transition ECO (flow/eco_slew.tcl) stops on a violating pin or net that it cannot find,
+  on a net without wire and on a pin that its wire does not reach (FLW-0188 to FLW-0195); none of
+  these stops has been seen to fail on a bad input, nor have the stops of the swap stage after it
+  (flow/eco_slew_vt_apply.tcl, FLW-0203 to FLW-0206), which repeat those of `make eco-vt-broken`. Its log line FLW-0192 counts the clock leaf
+  nets among the data nets. Its routing procedures (flow/eco_route.tcl) repeat the hold ECO's
+  inline steps, and flow/eco_slew_vt_apply.tcl repeats flow/eco_vt_apply.tcl, so that the
+  earlier stages' results, which later stages build on, are not made again; they are to be
+  merged at the next run from those stages. Its detailed routing walks every tile like the hold
+  ECO's (1:28:34 and 42 GB at 12 threads in run eco-slew) and reroutes the 10,565 nets on scan
+  pins.
 - Detailed routing of the second pass took 2:06 at 12 threads and 37 GB, against 1:13 for the
   first pass, most of it in the first four iterations.
 - The ECO stage's stop on a swap that leaves nets without wires has not yet been seen to fail on
@@ -175,8 +198,10 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make route` | detailed routing, antenna check, fill | `build/flow/drt/dme.odb` |
 | `make eco` | setup repair by threshold swaps on the routed database, keeping every wire | `build/flow/eco/dme.odb` |
 | `make eco-hold` | port margins, transition, setup and hold repair on the routed database (changed nets timed on placement estimates), routing only the changed nets and the nets on scan pins | `build/flow/eco_hold/dme.odb` |
-| `make eco-vt` | setup repair by threshold swaps on the hold ECO's routed database, keeping every wire; the database that the final stage streams | `build/flow/eco_vt/dme.odb` |
-| `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=eco_hold`, `eco` or `drt` streams an earlier stage's database | `build/flow/final/dme.odb`, `dme.gds` |
+| `make eco-vt` | setup repair by threshold swaps on the hold ECO's routed database, keeping every wire | `build/flow/eco_vt/dme.odb` |
+| `make eco-slew` | repeaters along the routed wire of each data net and clock leaf net over its transition limit, routing only the changed nets and the nets on scan pins | `build/flow/eco_slew/dme.odb` |
+| `make eco-slew-vt` | threshold swaps on the transition ECO's database: its clock repeaters ahead of registers near a hold miss, then setup; keeps every wire; the database that the final stage streams | `build/flow/eco_slew_vt/dme.odb` |
+| `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=eco_slew`, `eco_vt`, `eco_hold`, `eco` or `drt` streams an earlier stage's database | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS, netlists, SPEF per process, SDC | `build/flow/views/` |
 
 The Liberty model is derived at `SS_eol`, because OpenROAD's model writer leaves the SDC's
