@@ -3,7 +3,7 @@ STAGE := $(PYTHON) flow/stage.py
 # Placement and routing repeat exactly only at a fixed thread count.
 export FLOW_THREADS ?= 8
 
-.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt eco-slew eco-slew-vt eco-data-vt eco-clock final views \
+.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt eco-slew eco-slew-vt eco-data-vt eco-clock eco-port final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
 	check-clocks report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
 	four-state-gate-unreset eco-apply-broken eco-vt-broken report-detours signoff-full signoff \
@@ -77,8 +77,14 @@ eco-data-vt: eco-slew-vt
 # guides, with delay buffers at their drivers for the delay that the detours gave. Not yet in the
 # streamed chain: so far only run as a trial (ECO_CLOCK_TRIAL=1 make eco-clock stops after the
 # guides, see flow/eco_clock.tcl).
-eco-clock: eco-slew-vt
+eco-clock: eco-data-vt
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_clock
+
+# Clock buffers for the port registers clocked too early and a stronger driver for a data pin
+# over the transition limit behind an SLVT driver; only the changed nets (and every net on a
+# scan pin) are routed again.
+eco-port: eco-data-vt
+	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_port
 
 # FINAL_FROM=eco_slew_vt, eco_clock, eco_slew, eco_vt, eco_hold, eco or drt streams another
 # stage's database (see flow/stage.py).
@@ -91,6 +97,7 @@ FINAL_AFTER_eco_vt := eco-vt
 FINAL_AFTER_eco_slew := eco-slew
 FINAL_AFTER_eco_slew_vt := eco-slew-vt
 FINAL_AFTER_eco_clock := eco-clock
+FINAL_AFTER_eco_port := eco-port
 FINAL_AFTER_eco_data_vt := eco-data-vt
 ifeq ($(FINAL_AFTER_$(FINAL_FROM)),)
 $(error FINAL_FROM=$(FINAL_FROM) names no stage with a database to stream)

@@ -20,8 +20,12 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # miss get hold buffers; every other cell stays where it is. As in the transition ECO, the nets
 # on scan pins are routed afresh too. The timing of the changed nets is estimated from placement
 # throughout, in a copy of the last extraction.
+# The stage starts from the database of the threshold swaps for data transitions, and mends the
+# two other misses of run signoff-eco-data-vt that need a cell: port registers clocked too
+# early get a clock buffer of their own, and a data pin over the transition limit whose driver
+# already has the SLVT master gets a stronger driver.
 # ECO_CLOCK_TRIAL stops the stage after the new guides, with the timing estimated on them.
-load_stage eco_slew_vt
+load_stage eco_data_vt
 suppress_message STA 1212
 read_kit_libs {SS_eol FF_eol}
 set_kit_rc
@@ -220,7 +224,7 @@ proc read_merged_parasitics {tag replaced} {
   if {[dict size $estimated_sections] != [dict size $replaced]} {
     utl::error FLW 217 "[dict size $estimated_sections] of [dict size $replaced] nets found in the estimate"
   }
-  set source [open $build_dir/eco_slew_vt/eco_slew_vt.spef r]
+  set source [open $build_dir/eco_data_vt/eco_data_vt.spef r]
   set merged [open $stage_dir/merged_$tag.spef w]
   set names [dict create]
   set extraction_units {}
@@ -326,7 +330,7 @@ proc load_pins {net} {
 
 # Timing on the routed wires first, with the clock's arrival at each load of the chosen nets.
 foreach corner {SS_eol FF_eol} {
-  read_spef -corner $corner $build_dir/eco_slew_vt/eco_slew_vt.spef
+  read_spef -corner $corner $build_dir/eco_data_vt/eco_data_vt.spef
 }
 set before {}
 foreach corner {SS_eol FF_eol} {
@@ -546,6 +550,12 @@ proc chain_nets {} {
       dict set names [$chain_net getName] 1
     }
   }
+  # The port registers' clock buffers and the resized drivers add their nets once made.
+  if {[info exists ::extra_nets]} {
+    dict for {name value} $::extra_nets {
+      dict set names $name 1
+    }
+  }
   return $names
 }
 legalize_delay_buffers check_placement_first.rpt
@@ -602,6 +612,212 @@ foreach corner {SS_eol FF_eol} {
 set residual_lines {}
 foreach net $chosen pin $reference_pins arrival $reference_arrivals {
   lappend residual_lines [format "%s earlier_ps %.1f" [$net getName] [earlier_by $net $pin $arrival]]
+}
+
+# PORT REGISTERS CLOCKED EARLY
+# The stream ports' budgets count from the mean clock arrival at the registers of core_clk, and
+# the specification holds each register on a port's path within 5% of the period of that mean
+# (the sign-off command takes the mean over every register clock pin of the clock). In run
+# signoff-eco-data-vt four port registers (u_out_fifo.marker_head, on two leaf buffers) were
+# clocked 51.2 ps before the mean, and the libraries hold no slower threshold for their leaf
+# buffers. Every port register clocked more than the margin's distance before the mean gets its
+# clock through a small buffer of its own leaf net, one buffer for each leaf net's group, at the
+# group's centre: a buffer's delay and no more, since it only has to come within the limit.
+# The arrivals are those of this estimate, with the delay buffers in. The margin covers the
+# estimate's error: with the delay buffers, an earlier run of this stage read those registers
+# 44.5 ps before the mean, where the routed wires had given 51.2 ps.
+set port_skew_limit_ps [expr {0.05 * 1000.0}]
+set port_skew_margin_ps 10
+set port_skew_buffer BUFx2_ASAP7_75t_L
+set port_inputs [get_ports {s_axis_* m_axis_*} -filter "direction == input"]
+set port_outputs [get_ports {s_axis_* m_axis_*} -filter "direction == output"]
+set port_clock_pins [dict create]
+set port_ends {}
+foreach path_end [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  lappend port_ends [$path_end pin]
+}
+foreach path_end [find_timing_paths -to $port_outputs -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  set start [[$path_end path] start_path]
+  lappend port_ends [$start pin]
+}
+foreach pin $port_ends {
+  if {[string first / [get_full_name $pin]] < 0} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin ne ""} {
+    dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+# The mean counts every flip-flop clock pin of core_clk; the SRAMs' clock pins are left out.
+set core_sink_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {[string match */CLK [get_full_name $pin]]} {
+    lappend core_sink_pins $pin
+  }
+}
+proc port_skew_lines {tag} {
+  global port_clock_pins core_sink_pins
+  set total 0.0
+  foreach pin $core_sink_pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      utl::error FLW 244 "no clock arrives at the register pin [get_full_name $pin]"
+    }
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $core_sink_pins]}]
+  set arrivals [dict create]
+  dict for {name pin} $port_clock_pins {
+    dict set arrivals $name [clock_arrival $pin]
+  }
+  set earliest ""
+  set latest ""
+  dict for {name arrival} $arrivals {
+    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+      set earliest [list $name $arrival]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 1]} {
+      set latest [list $name $arrival]
+    }
+  }
+  return [list $mean $arrivals [format "%s clock_pins %d port_registers %d mean_ps %.1f earliest %s %.1f latest %s %.1f" $tag \
+    [llength $core_sink_pins] [dict size $arrivals] $mean [lindex $earliest 0] [expr {[lindex $earliest 1] - $mean}] [lindex $latest 0] \
+    [expr {[lindex $latest 1] - $mean}]]]
+}
+if {![dict size $port_clock_pins]} {
+  utl::error FLW 245 "no register on a stream port's path"
+}
+lassign [port_skew_lines before] port_mean port_arrivals port_line
+set port_lines [list $port_line]
+set port_groups [dict create]
+dict for {name arrival} $port_arrivals {
+  if {$port_mean - $arrival > $port_skew_limit_ps - $port_skew_margin_ps} {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 246 "no cell for the port register pin $name"
+    }
+    set iterm [$inst findITerm CLK]
+    dict lappend port_groups [[$iterm getNet] getName] $iterm
+    lappend port_lines [format "early %s by_ps %.1f" $name [expr {$port_mean - $arrival}]]
+  }
+}
+set extra_nets [dict create]
+set port_buffer_count 0
+dict for {leaf iterms} $port_groups {
+  set leaf_net [$block findNet $leaf]
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  incr port_buffer_count
+  set buffer [odb::dbInst_create $block [$db findMaster $port_skew_buffer] "clock_port_eco_$port_buffer_count"]
+  $buffer setLocation [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block "clock_port_eco_net_$port_buffer_count"]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $new_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  dict set extra_nets [string map {\\ {}} $leaf] 1
+  dict set extra_nets [$new_net getName] 1
+  lappend port_lines [format "buffer %s leaf %s registers %d" [$buffer getName] $leaf [llength $iterms]]
+}
+
+# DATA PINS OVER THE TRANSITION LIMIT BEHIND SLVT DRIVERS
+# A driver that already has the SLVT master takes the next drive strength of its cell, since no
+# threshold swap is left to it (run signoff-eco-data-vt: wire56553/A at 80.3 ps behind
+# wire56554, a BUFx2 on 12 fF of wire). It moves in legalization, and its nets are routed again.
+set data_margin_ps 3
+set data_limit_ps [expr {$grade_max_transition_data - $data_margin_ps}]
+set next_drive [dict create BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx4f BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 \
+  INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6]
+proc db_iterm_of {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+set_max_transition $data_limit_ps -data_path [all_clocks]
+set_max_transition $data_limit_ps [current_design]
+report_to slew_data_before.rpt report_check_types -max_slew -violators -digits 1
+set_max_transition $grade_max_transition_data -data_path [all_clocks]
+set_max_transition $grade_max_transition_data [current_design]
+set resize_lines {}
+set resized {}
+set stream [open $stage_dir/slew_data_before.rpt r]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin_name slew]} {
+    continue
+  }
+  set iterm [db_iterm_of $pin_name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 247 "no pin $pin_name from the transition report"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq "" || $driver in $resized} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(\w+)_ASAP7_75t_SL$} $master -> base] || ![dict exists $next_drive $base]} {
+    lappend resize_lines "left $pin_name $slew driver [$driver getName] $master"
+    continue
+  }
+  set bigger [$db findMaster [dict get $next_drive $base]_ASAP7_75t_SL]
+  if {$bigger eq "NULL"} {
+    utl::error FLW 248 "no master [dict get $next_drive $base]_ASAP7_75t_SL for [$driver getName]"
+  }
+  $driver swapMaster $bigger
+  lappend resized $driver
+  # The cell may move in legalization, so it counts as new there, and its nets are routed again.
+  dict unset masters [$driver getName]
+  foreach driver_iterm [$driver getITerms] {
+    set driver_net [$driver_iterm getNet]
+    if {$driver_net ne "NULL" && [$driver_net getSigType] ni {POWER GROUND}} {
+      dict set extra_nets [string map {\\ {}} [$driver_net getName]] 1
+    }
+  }
+  lappend resize_lines "resize $pin_name $slew driver [$driver getName] $master [$bigger getName]"
+}
+close $stream
+
+set new_cells [legalize_delay_buffers check_placement_port.rpt]
+set replaced [chain_nets]
+read_merged_parasitics port $replaced
+lassign [port_skew_lines after] port_mean port_arrivals port_line
+lappend port_lines $port_line
+set ported {}
+foreach corner {SS_eol FF_eol} {
+  lappend ported [timing_line $corner]
+  utl::info FLW 249 "with the port and transition changes, estimated: [lindex $ported end]"
 }
 
 # HOLD BUFFERS
@@ -707,7 +923,17 @@ foreach name [dict keys $replaced] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-foreach net $chosen {
+# The resized drivers' nets keep their pins, so they take the same two rounds.
+set retraced $chosen
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $retraced} {
+      lappend retraced $net
+    }
+  }
+}
+foreach net $retraced {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       $iterm disconnect
@@ -766,6 +992,15 @@ foreach line $direct {
 }
 foreach line $estimated {
   puts $stream "estimated $line"
+}
+foreach line $port_lines {
+  puts $stream "port_skew $line"
+}
+foreach line $resize_lines {
+  puts $stream "transition $line"
+}
+foreach line $ported {
+  puts $stream "ported $line"
 }
 foreach line $hold_lines {
   puts $stream "hold $line"

@@ -136,11 +136,18 @@ STAGES = {
         "outputs": ["eco_data_vt/dme.odb", "eco_data_vt/eco_data_vt.spef"],
     },
     "eco_clock": {
-        "inputs": ["build/flow/eco_slew_vt/dme.odb", "build/flow/eco_slew_vt/eco_slew_vt.spef",
+        "inputs": ["build/flow/eco_data_vt/dme.odb", "build/flow/eco_data_vt/eco_data_vt.spef",
                    "flow/eco_clock.tcl", "flow/eco_clock_report.tcl", "flow/eco_route.tcl"] + CONSTRAINTS + COMMON,
         "command": openroad("flow/eco_clock.tcl"),
         "more": [openroad("flow/eco_clock_report.tcl")],
         "outputs": ["eco_clock/dme.odb", "eco_clock/eco_clock.spef"],
+    },
+    "eco_port": {
+        "inputs": ["build/flow/eco_data_vt/dme.odb", "build/flow/eco_data_vt/eco_data_vt.spef",
+                   "flow/eco_port.tcl", "flow/eco_port_report.tcl", "flow/eco_route.tcl"] + CONSTRAINTS + COMMON,
+        "command": openroad("flow/eco_port.tcl"),
+        "more": [openroad("flow/eco_port_report.tcl")],
+        "outputs": ["eco_port/dme.odb", "eco_port/eco_port.spef"],
     },
     "final": {
         "inputs": [f"build/flow/{FINAL_FROM}/dme.odb", "flow/final.tcl", "flow/gds.py", "flow/power_sources.py",
@@ -213,6 +220,7 @@ STAGE_SETTINGS = {
     "eco_slew_vt": ["FLOW_THREADS"],
     "eco_data_vt": ["FLOW_THREADS"],
     "eco_clock": ["FLOW_THREADS"],
+    "eco_port": ["FLOW_THREADS"],
     "final": ["FLOW_THREADS", "FINAL_FROM"],
 }
 

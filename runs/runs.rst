@@ -56,6 +56,7 @@ eco-clock-trial-nominal    3           eco_clock    -32.7     -2,097.2    -21.2 
 eco-clock-trial            3           eco_clock    -11.0     -113.1      -16.7     not read  not run   not read
 eco-clock-trial-hold       3           eco_clock    -11.0     -113.1      +6.9      not read  not run   not read
 eco-data-vt                3           eco_data_vt  -3.3      -15.4       +2.8      not read  0 (DRT)   not read
+eco-clock-routed           3           eco_clock    -10.0     -70.8       -92.0     not read  0 (DRT)   not read
 =========================  ==========  ===========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
@@ -151,3 +152,10 @@ extraction; "Second pass" gives all four. eco-data-vt is the threshold-swap stag
 transitions of flow/eco_data_vt.tcl on the database of eco-slew-vt, whose database the final
 stage streams from commit 49b9ed7 on; its figures are the stage's own extraction, and it changes
 no wire.
+
+eco-clock-routed is the clock reroute run to its end, on the database of eco-data-vt, with the
+script as committed with its record (port-register clock buffers and driver sizing added, 12
+threads); its figures are the stage's own extraction after detailed routing. Two runs of the
+same stage before it were stopped before routing: the first took the mean clock arrival over the
+port registers only, the second flagged no port register at a 5 ps margin. Its database is not
+streamed ("Second pass", "Clock nets routed again (routed run)").

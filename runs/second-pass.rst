@@ -535,6 +535,48 @@ detailed routing takes about 1.5 hours at 12 threads, which this session's time 
 with a sign-off run after it, and a threshold-swap stage for the setup it leaves is still to be
 added.
 
+Clock nets routed again (routed run)
+------------------------------------
+
+Run eco-clock-routed is ``make eco-clock`` run to its end (12 threads, 1:42 for the stage) with
+the script as committed with this record. Against the trials it starts from the database of
+eco-data-vt, and two sections were added ahead of its hold buffers: port registers clocked more
+than 40 ps before the mean arrival of every ``core_clk`` register clock pin get a BUFx2 of their
+own on their leaf net, and a driver that already has the SLVT master takes the next drive
+strength when a data pin behind it is over 77 ps. The mean is the sign-off command's: over the
+9,619 flip-flop clock pins, not over the port registers alone; a first run that took the port
+registers' mean (185 registers) was stopped. The margin is 10 ps, since on the estimate with the
+delay buffers the four ``marker_head`` registers read 44.5 ps early where the routed wires had
+given 51.2 ps; a run at 5 ps flagged none and was stopped. Before routing, the stage's lines::
+
+    port_skew before clock_pins 9619 port_registers 185 mean_ps 554.7 earliest u_out_fifo.marker_head[2]$_SDFFE_PP0P_/CLK -44.5 latest u_loader.in_beat[60]$_DFF_P_/CLK 4.6
+    (19 port registers of u_out_fifo 40.1 to 44.5 ps early, on five leaf nets)
+    port_skew after clock_pins 9619 port_registers 185 mean_ps 554.8 earliest u_out_fifo.m_axis_tkeep[7]$_SDFFE_PP0P_/CLK -41.8 latest u_loader.in_beat[60]$_DFF_P_/CLK 4.5
+    transition resize wire56553/A 80.3 driver wire56554 BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+    held SS_eol setup_worst_ps -11.0 setup_tns_ps -103.9 hold_worst_ps 23.3 hold_tns_ps 0.0
+    held FF_eol setup_worst_ps 148.3 setup_tns_ps 0.0 hold_worst_ps 5.7 hold_tns_ps 0.0
+
+16 delay buffers on 14 nets, 5 port clock buffers, 14 hold buffers in front of 11 endpoints, one
+resized driver, and 10,557 nets on scan pins routed afresh. Detailed routing converged to no
+marker in eight iterations (14,191 after the first). On the stage's own extraction::
+
+    after SS_eol setup_worst_ps -10.0 setup_tns_ps -70.8 hold_worst_ps -41.2 hold_tns_ps -168.8
+    after FF_eol setup_worst_ps 191.3 setup_tns_ps 0.0 hold_worst_ps -92.0 hold_tns_ps -5444.8
+    after pins_over_transition_limits 4
+
+Setup came out as estimated. Hold did not: all 122 endpoints below zero at ``FF_eol`` are data
+inputs of ``u_ref_bank[4]``, whose clock now arrives at 473.0 ps there. Its feed net
+``clknet_sram_13_0`` was routed at 94.6 um and now at 287.9 um for a half-perimeter of 49.4 um:
+the incremental global route gave it a 293.6 um guide (the trials had shown the same, and the
+stage went on), while its timing was estimated from placement, which had counted it 19.7 ps
+earlier and given it a delay buffer. The buffer's 17.6 ps and the long wire's 147.9 ps
+(``clkbuf_sram_13_1/A`` at 334.7 ps of transition) put the bank's clock 90 ps late. Of the
+other transitions over the limit on this extraction, three stay on the tree's nets above the
+leaves, at most 91.1 ps (``clkbuf_split_141/A``); 19 pins were over at SS in run
+signoff-eco-data-vt. The database is therefore not streamed, and no sign-off run was made on it.
+The stage lacks a stop for a chosen net whose new guide is longer than its old route; with one,
+``clknet_sram_13_0`` would keep its wire.
+
 Threshold swaps for data transitions
 ------------------------------------
 

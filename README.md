@@ -49,11 +49,13 @@ The clock nets above the leaves keep their detours, which the global router of t
 stage already drew. A seventh stage, `make eco-clock` (flow/eco_clock.tcl), routes the 37 worst
 of them again on direct guides, puts chains of delay buffers at their drivers for the delay that
 the detours gave, since the tree's balance had come to rest on it, and hold buffers in front of
-the endpoints that the chains' rounding leaves near a hold miss. In its last trial (run
-eco-clock-trial-hold) every clock-tree pin comes under the transition limit and hold is met on the estimate (+24.1 ps at
-SS_eol, +6.9 ps at FF_eol), but setup reads -11.0 ps at SS_eol; it has not been routed (about
-1.5 hours) and is not in the streamed chain (runs/second-pass.rst, "Clock nets routed again
-(trials)").
+the endpoints that the chains' rounding leaves near a hold miss. Routed to its end (run
+eco-clock-routed), it left three clock-tree pins over the transition limit on its own
+extraction and setup at -10.0 ps at SS_eol, as its estimate had said, but hold at -92.0 ps at
+FF_eol on 122 inputs of `u_ref_bank[4]`: the incremental global route led that bank's clock feed
+`clknet_sram_13_0` over 287.9 um where it had run 94.6 um, while the stage had estimated it from
+placement and added a delay buffer to it. It is not in the streamed chain (runs/second-pass.rst,
+"Clock nets routed again (routed run)").
 
 RTL freeze: the RTL was frozen at commit 9408aae. From then on CI adds coverage, and an RTL
 change needs a reason from a report, a review or a failing test.
@@ -104,14 +106,14 @@ Known weaknesses, each also in signoff/pending where the sign-off command reads 
   held to M5 to M7, round the signal traffic over the SRAMs in its overflow passes. The clock
   reroute of `make eco-clock` routes the 37 worst of them again on direct guides, but the detours
   had become part of the tree's balance: without them about 7,000 of the 9,793 clock pins came
-  45 to 128 ps earlier (run eco-clock-trial-direct). Its delay buffers give that back to within -13.8 to +12.7 ps a net, in
-  whole buffers of 17.6 to 27.8 ps (run eco-clock-trial), and with hold buffers in front of
-  seven endpoints the estimate reads setup -11.0 ps at SS_eol and hold +6.9 ps at FF_eol (run
-  eco-clock-trial-hold). The stage is not in the
-  streamed chain and has never been routed, no threshold-swap stage for its setup follows it yet,
-  and its stops (FLW-0207 to FLW-0234) have not been seen to fail on a bad input. Its estimate of
-  the changed nets is the placement estimator's, spliced into a copy of the extraction; how far it
-  lies from the routed result is not known.
+  45 to 128 ps earlier (run eco-clock-trial-direct). Its delay buffers give that back to within
+  -13.8 to +12.7 ps a net, in whole buffers of 17.6 to 27.8 ps (run eco-clock-trial). Routed
+  (run eco-clock-routed), its setup matched the estimate (-10.0 against -11.0 ps at SS_eol), but
+  one net's new guide was three times its old route (`clknet_sram_13_0`, 293.6 um of guide for
+  94.6 um of wire before) and its SRAM missed hold by 92.0 ps at FF_eol: the stage times the
+  rerouted nets on placement estimates and has no stop for a guide longer than the old route.
+  Its stops (FLW-0207 to FLW-0236, FLW-0244 to FLW-0249) have not been seen to fail on a bad
+  input.
 - Data transitions: one data pin stays over 80 ps at SS, `wire56553/A` at 80.3 ps, whose driver
   already has the SLVT master; a larger driver changes its outline, which the threshold-swap
   stages do not do. The stage `make eco-data-vt` reads hold after each swap in a session whose
@@ -227,7 +229,8 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make eco-slew` | repeaters along the routed wire of each data net and clock leaf net over its transition limit, routing only the changed nets and the nets on scan pins | `build/flow/eco_slew/dme.odb` |
 | `make eco-slew-vt` | threshold swaps on the transition ECO's database: its clock repeaters ahead of registers near a hold miss, then setup; keeps every wire | `build/flow/eco_slew_vt/dme.odb` |
 | `make eco-data-vt` | threshold swaps on the drivers of data pins over the transition limit; keeps every wire; the database that the final stage streams | `build/flow/eco_data_vt/dme.odb` |
-| `make eco-clock` | clock nets above the leaves that the routing stage led round routed again on new guides, with delay buffers at their drivers for the delay that the detours gave; not in the streamed chain, run only as a trial (`ECO_CLOCK_TRIAL=1`) so far | `build/flow/eco_clock/dme.odb` |
+| `make eco-clock` | clock nets above the leaves that the routing stage led round routed again on new guides, with delay buffers at their drivers for the delay that the detours gave; not in the streamed chain (hold -92.0 ps at FF_eol in run eco-clock-routed) | `build/flow/eco_clock/dme.odb` |
+| `make eco-port` | clock buffers for the port registers clocked too early and a stronger driver for a data pin over the transition limit behind an SLVT driver, with hold buffers; routes only the changed nets and the nets on scan pins | `build/flow/eco_port/dme.odb` |
 | `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=eco_slew_vt`, `eco_clock`, `eco_slew`, `eco_vt`, `eco_hold`, `eco` or `drt` streams another stage's database | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS, netlists, SPEF per process, SDC | `build/flow/views/` |
 
