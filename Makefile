@@ -86,9 +86,9 @@ eco-clock: eco-data-vt
 eco-port: eco-data-vt
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_port
 
-# FINAL_FROM=eco_slew_vt, eco_clock, eco_slew, eco_vt, eco_hold, eco or drt streams another
+# FINAL_FROM=eco_data_vt, eco_slew_vt, eco_clock, eco_slew, eco_vt, eco_hold, eco or drt streams another
 # stage's database (see flow/stage.py).
-FINAL_FROM ?= eco_data_vt
+FINAL_FROM ?= eco_port
 export FINAL_FROM
 FINAL_AFTER_drt := route
 FINAL_AFTER_eco := eco

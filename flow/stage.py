@@ -22,13 +22,13 @@ def openroad(script):
     return ["openroad", "-no_init", "-no_splash", "-exit", script]
 
 
-# The final stage streams the database of the last ECO, the threshold swaps for data transitions
-# (eco_data_vt). FINAL_FROM names an earlier stage's database instead: eco_slew_vt (the threshold
-# swaps on the transition ECO's routed database), eco_clock (the clock reroute, not yet run to its
-# end), eco_slew (the transition ECO), eco_vt (the threshold swaps on the hold ECO's database),
+# The final stage streams the database of the last ECO, the port registers' clock buffers
+# (eco_port). FINAL_FROM names an earlier stage's database instead: eco_data_vt (the threshold
+# swaps for data transitions), eco_slew_vt (the threshold swaps on the transition ECO's routed
+# database), eco_clock (the clock reroute, not streamed: it misses hold), eco_slew (the transition ECO), eco_vt (the threshold swaps on the hold ECO's database),
 # eco_hold, eco (the threshold swaps on the routing stage's database) or drt (no ECO); the
 # setting is part of the stage's key.
-FINAL_FROM = os.environ.get("FINAL_FROM") or "eco_data_vt"
+FINAL_FROM = os.environ.get("FINAL_FROM") or "eco_port"
 
 # STAGES
 # Each stage is keyed on the content of its inputs and on its settings, never on dates.
