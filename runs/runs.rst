@@ -57,6 +57,7 @@ eco-clock-trial            3           eco_clock    -11.0     -113.1      -16.7 
 eco-clock-trial-hold       3           eco_clock    -11.0     -113.1      +6.9      not read  not run   not read
 eco-data-vt                3           eco_data_vt  -3.3      -15.4       +2.8      not read  0 (DRT)   not read
 eco-clock-routed           3           eco_clock    -10.0     -70.8       -92.0     not read  0 (DRT)   not read
+eco-port                   3           eco_port     +4.7      0           +5.3      not read  0 (DRT)   not read
 =========================  ==========  ===========  ========  ==========  ========  ========  ========  ============
 
 Cell counts of the same runs (synthesis, then placed instances with taps, port buffers and
@@ -158,4 +159,7 @@ script as committed with its record (port-register clock buffers and driver sizi
 threads); its figures are the stage's own extraction after detailed routing. Two runs of the
 same stage before it were stopped before routing: the first took the mean clock arrival over the
 port registers only, the second flagged no port register at a 5 ps margin. Its database is not
-streamed ("Second pass", "Clock nets routed again (routed run)").
+streamed ("Second pass", "Clock nets routed again (routed run)"). eco-port is the stage of flow/eco_port.tcl
+on the database of eco-data-vt (commit aadae42, 12 threads), whose database the final stage
+streams from commit 9d9f04b on; its figures are the stage's own extraction after detailed
+routing ("Second pass", "Port registers and a data driver (run eco-port)").

@@ -577,6 +577,41 @@ signoff-eco-data-vt. The database is therefore not streamed, and no sign-off run
 The stage lacks a stop for a chosen net whose new guide is longer than its old route; with one,
 ``clknet_sram_13_0`` would keep its wire.
 
+Port registers and a data driver (run eco-port)
+-----------------------------------------------
+
+The same two sections stand alone as the stage ``eco_port`` (flow/eco_port.tcl, ``make
+eco-port``) on the database of eco-data-vt, with the reroute's hold buffers and routing of the
+changed nets and the nets on scan pins; the clock nets keep their routes. Here the arrivals are
+those of the routed wires, read with the late derates of ``SS_eol``: the mean of the 9,619
+flip-flop clock pins reads 567.7 ps where the sign-off command's ``SS_eol`` reading of the same
+database gave 519.8 ps, and ``marker_head[2]`` reads 55.3 ps early where the command gave
+51.2 ps, so the stage's 40 ps threshold flagged 107 port registers of ``u_out_fifo`` (42.6 to
+55.3 ps early on its scale), on 13 leaf nets. Run eco-port (12 threads, 1:33 for the stage,
+1:23 of it in detailed routing)::
+
+    port_skew before clock_pins 9619 port_registers 185 mean_ps 567.7 earliest u_out_fifo.marker_head[2]$_SDFFE_PP0P_/CLK -55.3 latest u_loader.in_beat[60]$_DFF_P_/CLK 14.8
+    port_skew after clock_pins 9619 port_registers 185 mean_ps 568.1 earliest u_out_fifo.words_out[6]$_SDFFE_PP0P_/CLK -32.3 latest u_loader.in_beat[60]$_DFF_P_/CLK 14.4
+    transition resize wire56553/A 80.3 driver wire56554 BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+    ported SS_eol setup_worst_ps 5.4 setup_tns_ps 0.0 hold_worst_ps -2.7 hold_tns_ps -2.7
+    ported FF_eol setup_worst_ps 149.3 setup_tns_ps 0.0 hold_worst_ps -8.7 hold_tns_ps -26.9
+    hold buffer u_out_fifo.m_axis_tdata[33]$_DFFE_PP_/SI hold_ps -8.7 setup_ps 860.9 buffers 2
+    (four more scan inputs of u_out_fifo between -6.1 and -1.9 ps, and three endpoints between
+    +2.8 and +4.8 ps: 12 hold buffers on 8 endpoints)
+    held SS_eol setup_worst_ps 5.4 setup_tns_ps 0.0 hold_worst_ps 8.3 hold_tns_ps 0.0
+    held FF_eol setup_worst_ps 149.3 setup_tns_ps 0.0 hold_worst_ps 5.7 hold_tns_ps 0.0
+    rerouted_scan_nets 10558
+    drc_violations 0
+    after SS_eol setup_worst_ps 4.7 setup_tns_ps 0.0 hold_worst_ps 8.2 hold_tns_ps 0.0
+    after FF_eol setup_worst_ps 183.3 setup_tns_ps 0.0 hold_worst_ps 5.3 hold_tns_ps 0.0
+    after pins_over_transition_limits 18
+
+The 18 pins over the limit on the stage's extraction are the clock-tree pins above the leaves;
+``wire56553/A`` is no longer among them. Setup at ``SS_eol`` went from -3.3 ps on the flow's
+reading of eco-data-vt (the input paths from ``m_axis_tready``, which the command read as met)
+to +4.7 ps, since the output FIFO's registers, which capture that input, are clocked later; hold
+at ``FF_eol`` from +2.8 to +5.3 ps. The final stage streams this database from commit 9d9f04b on.
+
 Threshold swaps for data transitions
 ------------------------------------
 

@@ -5,17 +5,17 @@ dme,bench_output_bytes_per_cycle,3.12
 dme,bench_positions,3
 dme,bench_target_cycles,2753
 dme,bench_target_cycles_at_4_positions,2064
-dme,cell_area_um2,12273.8
+dme,cell_area_um2,12275.7
 dme,core_area_um2,67337.6
 dme,die_area_um2,69646.2
 dme,excepted_endpoints,24116
 dme,exceptions,26
-dme,hold_slack_ns,0.002783
+dme,hold_slack_ns,0.00386
 dme,max_delays_ns,51
 dme,period_ns,1
-dme,power_mw,116.692
-dme,setup_slack_ns,0.005437
+dme,power_mw,116.713
+dme,setup_slack_ns,0.004686
 dme,synth_cells,65598
 dme,target_cycles_at_4_positions,2064.75
 dme,timed_endpoints,52466
-dme,wire_length_um,824934
+dme,wire_length_um,824948

@@ -443,3 +443,69 @@ flip-flops) and its broken-chain case, ``four-state-gate`` with its unreset case
 (74 clock pins over 50 ps at SS, 42 at TT and 26 at FF, worst 147.6 ps; a spread of 243.3 ps at
 SS_eol and 175.1 ps at FF; 121 trunk nets with wire below M5 beyond pin access), and
 ``report-detours`` found the same 59 nets over 2.5 times their half-perimeter.
+
+Run signoff-eco-port
+--------------------
+
+``signoff run signoff/dme.toml -j 7 --record --out build/signoff/full``, in full, on the
+database of run eco-port (flow/eco_port.tcl on the database of run eco-data-vt;
+runs/second-pass.rst, section "Port registers and a data driver (run eco-port)"), streamed by
+``make final views`` with the flow of commit 9d9f04b, both modes at all six corners, about
+40 minutes (a CI dry run and the project's own checks ran beside it). signoff/pending still held
+the port-skew row of run signoff-eco-data-vt, so the verdict was::
+
+    SIGNOFF FAIL dme (not signed off): 27 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, levels, faults, record
+    fail pending/port_skew/*: nothing fails under the pending row dme:clocks:port_skew/*: remove the row
+
+Port skew passes in both modes at every corner; the worst port register is now
+``u_out_fifo.words_out[6]``, 30.0 ps before the mean at SS_eol (51.2 ps before in run
+signoff-eco-data-vt, on ``marker_head[2]``)::
+
+    port_skew/func/SS_eol/core_clk pass 0.029972 ns (at most 0.05), u_out_fifo.words_out[6]$_SDFFE_PP0P_/CLK at 0.4903, mean 0.5203; 0 of 186 port registers over
+    slew/func/TT pass 43.972 ps (at most 50), u_out_fifo.m_axis_tdata[0]$_DFFE_PP_/CLK; 0 of 9691 pins over
+
+The transition check has 18 pins over 80 ps at SS, all on the tree's nets above the leaves;
+``wire56553/A`` passes::
+
+    fail slew/func/SS: 18 pins over; worst clkbuf_split_141/A 0.1474 ns (at most 0.08), clkbuf_delay_544/A 0.145 ns (at most 0.08)
+    fail slew/func/TT: 11 pins over; worst clkbuf_delay_544/A 0.1432 ns (at most 0.08), clkbuf_delay_548/A 0.142 ns (at most 0.08)
+
+Slack in ps, functional mode (scan-shift mode in brackets; TNS is 0 everywhere):
+
+==========  ============  ==========  ===========================
+corner      setup         hold        worst hold path
+==========  ============  ==========  ===========================
+SS          +50.7         +26.9       ``m_axis_tready`` to ``u_out_fifo.buffer_count[0]``
+SS_eol      +4.7          +3.9        ``m_axis_tready`` to ``u_out_fifo.buffer_count[0]``
+TT          +168.1        +12.4       scan input of ``marker_head[1]``
+TT_eol      +146.6        +7.0        ``m_axis_tready`` to ``u_out_fifo.buffer_count[0]``
+FF          +210.6        +5.9        scan input of ``marker_head[1]``
+FF_eol      +193.7        +5.3        scan input of ``marker_head[1]``
+==========  ============  ==========  ===========================
+
+Scan-shift mode: setup +6,608.5 ps or more, hold +27.2 (SS), +8.2 (SS_eol), +12.4 (TT),
++10.2 (TT_eol), +5.9 (FF) and +5.3 ps (FF_eol). Output setup to ``s_axis_tready`` is +20.0 ps
+at SS_eol (+39.4 in run signoff-eco-data-vt): its register, ``u_core_reset_sync.second``, is one
+of the 107 that the port ECO clocks later. The worst hold of the block moved from +2.8 ps at
+FF_eol to +3.9 ps at SS_eol, on the input from ``m_axis_tready`` into the output FIFO's
+registers, which are now clocked later against the same input budget.
+
+Other figures: DRC no marker in the 258 rules judged (101,138 stock markers), no router marker;
+LVS no open or short over 99,712 nets; drop 1.737% on VDD and 1.736% on VSS at 116.7 mW; clock
+skew 221.1 ps (the command's figure); wire length 824,948 um; coverage, mutants, bench,
+gate-level runs, crossings and the RTL comparison as in run signoff-eco-data-vt.
+runs/signoff.csv took this run's 20 figures (setup 0.004686 ns, hold 0.00386 ns).
+
+The project's own checks on the same database, run as ``make -k`` beside the command:
+``check-derates``, ``report-timing`` (the command's functional-mode slack at every corner,
+with output setup counted in setup: +41.7 ps at SS; in the scan-shift mode hold reads +26.2 ps at
+SS_eol against the command's +8.2, as listed among the weaknesses),
+``check-cells`` (SLVT 1.5%, 1,497 of 98,114 cells; utilization 57.4% over the L),
+``scan-shift`` through all eight chains (9,685 scan flip-flops) and its broken-chain case,
+``four-state-gate`` with its unreset case, ``eco-apply-broken`` and ``eco-vt-broken`` passed.
+``check-clocks`` failed: 152 clock pins over 50 ps at SS (74 before), 42 at TT and 26 at FF,
+worst 147.4 ps; 72 of the new ones are register clock pins behind the port ECO's BUFx2
+buffers, at most 64.6 ps at SS (a probe on the SS extraction of the hand-off views); a spread
+of 243.2 ps at SS_eol and 175.0 ps at FF; 125 trunk nets with wire below M5 beyond pin access
+(121 before; three of the new ones are leaf nets that now also feed a port clock buffer).
+``report-detours`` found 58 nets over 2.5 times their half-perimeter.

@@ -17,33 +17,39 @@ and the review table are in doc/. Run records and the table of runs are in runs/
 
 ## Status
 
-Not signed off: two checks stay open. The whole flow runs from the RTL to a routed, filled
+Not signed off: one check stays open. The whole flow runs from the RTL to a routed, filled
 database, its GDS and the hand-off views, and `signoff run signoff/dme.toml` has been run in full
-on it, both modes at all six corners. The figures below come from run signoff-eco-data-vt
+on it, both modes at all six corners. The figures below come from run signoff-eco-port
 (runs/signoff.rst): the RTL of commit 9408aae with the synthesis of commit fd0e687, placed and
 routed by the second pass (runs/second-pass.rst), repaired on the routed database by the hold
 ECO of commit 3fdffb4, the threshold swaps of commit 44b5c57, the transition ECO and its
-threshold swaps of commit d3cd00d and the threshold swaps for data transitions of commit
-49b9ed7, and streamed by the flow of commit 49b9ed7. Its verdict is SIGNOFF OPEN (open: clocks,
-electrical): setup and hold are met at every corner in both modes (worst setup +5.4 ps at
-SS_eol, worst hold +2.8 ps at FF_eol), the clock transitions at the register clock pins pass
-(43.8 ps at TT), the router left no marker, and DRC, LVS, drop, crossings and the RTL
-comparison pass. Every miss is listed in signoff/pending with its figure: port skew (51.2 ps
-against 50 on 4 of 186 port registers) and transitions (19 pins over 80 ps at SS, worst
-147.6 ps, 18 of them on clock tree nets above the leaves and one data pin of 80.3 ps).
+threshold swaps of commit d3cd00d, the threshold swaps for data transitions of commit 49b9ed7
+and the port ECO of commit aadae42, and streamed by the flow of commit 9d9f04b. Setup and hold
+are met at every corner in both modes (worst setup +4.7 ps at SS_eol, worst hold +3.9 ps at
+SS_eol), port skew passes (30.0 ps against 50), the clock transitions at the register clock
+pins pass (44.0 ps at TT), the router left no marker, and DRC, LVS, drop, crossings and the RTL
+comparison pass. The one miss, listed in signoff/pending with its figure, is transitions:
+18 pins over 80 ps at SS, worst 147.4 ps, all on clock tree nets above the leaves. The run's
+verdict was SIGNOFF FAIL only because signoff/pending still held the port-skew row, which had
+nothing left to fail; the row is removed, and the run again with that list is recorded in
+runs/signoff.rst.
 
-The routed database is repaired in six ECO stages, each on the one before: threshold swaps on
+The routed database is repaired in seven ECO stages, each on the one before: threshold swaps on
 the routing stage's database (`make eco`), transition, setup and hold repair with only the
 changed nets routed again (`make eco-hold`, flow/eco_hold.tcl), threshold swaps on its database
 (`make eco-vt`), repeaters along the routed wire of each data net and clock leaf net over its
 transition limit (`make eco-slew`, flow/eco_slew.tcl), threshold swaps on that database for
-the hold of the registers behind its clock repeaters and for setup (`make eco-slew-vt`), and
-threshold swaps on the drivers of data pins over the transition limit (`make eco-data-vt`),
-which the final stage streams. The worst transitions came from detours: nets that the router led
-round the notch's corner and the SRAMs at three to five times their pins' half-perimeter
-(`make report-detours`), which a repair that plans on Steiner trees does not see. Against run
-signoff-eco-slew, the previous full run, the pins over the data limit at SS fell from 27 to 19
-(the nine data pins to one); slack, skew and every other figure are unchanged.
+the hold of the registers behind its clock repeaters and for setup (`make eco-slew-vt`),
+threshold swaps on the drivers of data pins over the transition limit (`make eco-data-vt`), and
+clock buffers for the port registers clocked too early with a stronger driver for the last data
+pin over the limit (`make eco-port`, flow/eco_port.tcl), which the final stage streams. The
+worst transitions came from detours: nets that the router led round the notch's corner and the
+SRAMs at three to five times their pins' half-perimeter (`make report-detours`), which a repair
+that plans on Steiner trees does not see. Against run signoff-eco-data-vt, the previous full
+run, port skew went from 51.2 to 30.0 ps, the pins over the data limit at SS from 19 to 18, the
+worst hold from +2.8 ps at FF_eol to +3.9 ps at SS_eol, and output setup to `s_axis_tready`
+from +39.4 to +20.0 ps at SS_eol; the project's clock check counts 152 clock pins over 50 ps at
+SS, against 74, since the port ECO's BUFx2 buffers drive up to 12 flip-flops each.
 
 The clock nets above the leaves keep their detours, which the global router of the routing
 stage already drew. A seventh stage, `make eco-clock` (flow/eco_clock.tcl), routes the 37 worst
@@ -65,24 +71,24 @@ the routed block is the whole block's timing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| function | every bench run passes on the RTL | 16 of 16 items, 12 runs; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | run signoff-eco-data-vt |
-| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | run signoff-eco-data-vt |
-| mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 80.0%); survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | run signoff-eco-data-vt |
+| function | every bench run passes on the RTL | 16 of 16 items, 12 runs; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | run signoff-eco-port |
+| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | run signoff-eco-port |
+| mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 80.0%); survivors 25, 28, 93, 94, 101 (no output at P = 3) and 110 | run signoff-eco-port |
 | throughput, 8 KB target | 3,000 cycles at 4 positions (4,000 at 3) | 2,753 cycles at 3 (2,064 scaled to 4) | bench `FIGURE target_cycles` |
-| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 98,089 placed cells (60,754 logic cells by the command's count) | run signoff-eco-data-vt, `make check-cells` |
-| setup, functional mode | 0 ps at every corner | met: +5.4 ps at SS_eol, +49.9 ps at SS, +138.5 ps at TT_eol, +159.8 ps at TT, +183.6 ps at FF_eol, +200.8 ps at FF; output setup +39.4 ps at SS_eol | run signoff-eco-data-vt |
-| hold, functional mode | 0 ps at every corner | met: +2.8 ps at FF_eol, +13.2 ps at FF, +9.9 ps at TT_eol, +19.4 ps at TT, +8.3 ps at SS_eol, +34.0 ps at SS | run signoff-eco-data-vt |
-| hold, scan shift | 0 ps | met: +2.8 ps at FF_eol; setup +6,552 ps or more | run signoff-eco-data-vt |
-| clock skew | 80 ps | 221.4 ps (the command's figure; 157.6 ps before the transition ECO, run signoff-eco-vt); own check 243.3 ps at SS_eol including SRAM clock pins; port skew 51.2 ps against 50 | run signoff-eco-data-vt, `make check-clocks` |
-| clock transition | 50 ps | met at the register clock pins: 43.8 ps at TT, 0 of 9,691 pins over (the command); own check, which also reads the tree's buffer and gate pins at every corner, finds 74 pins over 50 ps at SS and 42 at TT, worst 147.6 ps | run signoff-eco-data-vt, `make check-clocks` |
-| data transition | 80 ps | 19 pins over at SS, worst 147.6 ps (27 before the threshold swaps for data transitions, 121 and 429.1 ps before the transition ECO): 18 on clock tree nets above the leaves, one data pin of 80.3 ps | run signoff-eco-data-vt |
-| clock layers | trunk on M5 to M7 | 121 trunk nets with wire on M4 and below beyond pin access, up to 65.1 um (ten of them between the transition ECO's clock repeaters) | `make check-clocks` on the database of run signoff-eco-data-vt |
-| SLVT share | at most 25% | 1.5% (1,497 of 98,089 cells) | `make check-cells` on the database of run signoff-eco-data-vt |
-| signal layers | M1 to M7 | routed on M2 to M7 | run signoff-eco-data-vt |
-| static drop per rail | 2% | 1.737% VDD, 1.735% VSS at 116.7 mW (TT, bench workload) | run signoff-eco-data-vt |
-| utilization over the L | 50% at the start | 57.4% over the L (cells, taps and macros) | `make check-cells` on the database of run signoff-eco-data-vt |
-| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged (101,127 in rules that stock blocks break too); LVS no open or short over 99,687 nets; no router marker | run signoff-eco-data-vt |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: clocks, electrical) | run signoff-eco-data-vt |
+| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 98,114 placed cells (60,754 logic cells by the command's count) | run signoff-eco-port, `make check-cells` |
+| setup, functional mode | 0 ps at every corner | met: +4.7 ps at SS_eol, +50.7 ps at SS, +146.6 ps at TT_eol, +168.1 ps at TT, +193.7 ps at FF_eol, +210.6 ps at FF; output setup +20.0 ps at SS_eol | run signoff-eco-port |
+| hold, functional mode | 0 ps at every corner | met: +3.9 ps at SS_eol, +26.9 ps at SS, +7.0 ps at TT_eol, +12.4 ps at TT, +5.3 ps at FF_eol, +5.9 ps at FF | run signoff-eco-port |
+| hold, scan shift | 0 ps | met: +5.3 ps at FF_eol; setup +6,608 ps or more | run signoff-eco-port |
+| clock skew | 80 ps | 221.1 ps (the command's figure; 157.6 ps before the transition ECO, run signoff-eco-vt); own check 243.2 ps at SS_eol including SRAM clock pins; port skew met, 30.0 ps against 50 at SS_eol (51.2 ps in run signoff-eco-data-vt) | run signoff-eco-port, `make check-clocks` |
+| clock transition | 50 ps | met at the register clock pins: 44.0 ps at TT, 0 of 9,691 pins over (the command); own check, which also reads the tree's buffer and gate pins at every corner, finds 152 pins over 50 ps at SS (74 before the port ECO; 72 of the new ones behind its BUFx2 buffers, up to 64.6 ps) and 42 at TT, worst 147.4 ps | run signoff-eco-port, `make check-clocks` |
+| data transition | 80 ps | 18 pins over at SS, worst 147.4 ps, all on clock tree nets above the leaves (19 before the port ECO, 27 before the threshold swaps for data transitions, 121 and 429.1 ps before the transition ECO) | run signoff-eco-port |
+| clock layers | trunk on M5 to M7 | 125 trunk nets with wire on M4 and below beyond pin access, up to 65.1 um (ten of them between the transition ECO's clock repeaters, three leaf nets that also feed a port clock buffer) | `make check-clocks` on the database of run signoff-eco-port |
+| SLVT share | at most 25% | 1.5% (1,497 of 98,114 cells) | `make check-cells` on the database of run signoff-eco-port |
+| signal layers | M1 to M7 | routed on M2 to M7 | run signoff-eco-port |
+| static drop per rail | 2% | 1.737% VDD, 1.736% VSS at 116.7 mW (TT, bench workload) | run signoff-eco-port |
+| utilization over the L | 50% at the start | 57.4% over the L (cells, taps and macros) | `make check-cells` on the database of run signoff-eco-port |
+| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged (101,138 in rules that stock blocks break too); LVS no open or short over 99,712 nets; no router marker | run signoff-eco-port |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale port-skew row of signoff/pending, otherwise open only on electrical (see Status) | run signoff-eco-port |
 
 The outline that 50% utilization over the L gives from the measured area (8,699 um2 of cells
 with scan twins and 16,152 um2 of macros, 49,702 um2 of core) is a 323.244 x 215.460 um
@@ -97,9 +103,10 @@ Known weaknesses, each also in signoff/pending where the sign-off command reads 
   50 ps, but it clocks the registers at the end of the longest detours later than their wires
   did: the command's skew rose from 157.6 to 221.4 ps, and `g_bank[7].ext_word[115]` and
   `ext_word[22]` missed hold until the threshold swaps of `make eco-slew-vt` clocked them earlier
-  (now +8.3 ps at SS_eol and +2.8 ps at FF_eol, the thinnest hold of the block). The tree's nets
+  (+8.3 ps at SS_eol and +2.8 ps at FF_eol in run signoff-eco-data-vt; the port ECO took the
+  second to +5.3 ps). The tree's nets
   above the leaves (trunk, split, delay, repeat and SRAM feeds, two gate clones) keep their
-  detours and 18 transitions over 80 ps at SS, up to 147.6 ps, and 121 trunk nets have wire on M2
+  detours and 18 transitions over 80 ps at SS, up to 147.4 ps, and 125 trunk nets have wire on M2
   to M4 beyond pin access. Repeaters there moved whole branches (run eco-slew-trial-clocks: setup
   -41.6 ps, hold -16.4 ps estimated), so the cure is in placement and the tree.
 - Those detours were already in the routing stage's global route, which led the clock nets,
@@ -114,13 +121,29 @@ Known weaknesses, each also in signoff/pending where the sign-off command reads 
   rerouted nets on placement estimates and has no stop for a guide longer than the old route.
   Its stops (FLW-0207 to FLW-0236, FLW-0244 to FLW-0249) have not been seen to fail on a bad
   input.
-- Data transitions: one data pin stays over 80 ps at SS, `wire56553/A` at 80.3 ps, whose driver
-  already has the SLVT master; a larger driver changes its outline, which the threshold-swap
-  stages do not do. The stage `make eco-data-vt` reads hold after each swap in a session whose
-  SDC reference register for the port budgets may itself be swapped (it then read setup
-  -1,349.7 ps), so its hold guard is sound for register paths only; its stops (FLW-0237 to
-  FLW-0243) have not been seen to fail on a bad input, and flow/eco_data_vt_apply.tcl is a third
-  copy of the threshold-swap stages' apply session.
+- Data transitions: the last data pin over 80 ps at SS, `wire56553/A` at 80.3 ps, sat behind a
+  driver that already had the SLVT master; the port ECO (`make eco-port`) gives such a driver the
+  next drive strength and routes its nets again. The stage `make eco-data-vt` reads hold after
+  each swap in a session whose SDC reference register for the port budgets may itself be
+  swapped (it then read setup -1,349.7 ps), so its hold guard is sound for register paths only;
+  its stops (FLW-0237 to FLW-0243) have not been seen to fail on a bad input, and
+  flow/eco_data_vt_apply.tcl is a third copy of the threshold-swap stages' apply session.
+- The port ECO's clock buffers are BUFx2, one for each leaf net's group of early port
+  registers (up to 12 flip-flops): 72 of the 107 clock pins behind them read over 50 ps at SS
+  (up to 64.6 ps), so the project's clock check at SS went from 74 to 152 pins over the limit;
+  at TT, where the command reads clock-pin transitions, they stay under it (44.0 ps worst). A
+  stronger buffer or smaller groups would keep them under 50 ps at SS; that needs another routed
+  run of the stage. They also clock those registers later against the same input budget, which
+  took the worst hold of the block to +3.9 ps at SS_eol on the input from `m_axis_tready`, and
+  output setup to `s_axis_tready` from +39.4 to +20.0 ps.
+- The port ECO (flow/eco_port.tcl) reads the port registers' clock arrivals on the routed wires
+  with the late derates of SS_eol, about 9% above the sign-off command's reading (mean 567.7
+  against 519.8 ps), so its 40 ps threshold flagged 107 registers of the output FIFO, more than
+  the command's figure needs, and clocks them all one BUFx2 later. Its procedures and sections
+  are copies of the clock reroute's (flow/eco_clock.tcl), kept apart so that neither stage's
+  result is made again, and its own stops (FLW-0256 to FLW-0258, and the copied FLW-0217 to
+  FLW-0249) have not been seen to fail on a bad input. Like the other routing ECOs it routes the
+  10,558 nets on scan pins again (1:23 of detailed routing at 12 threads).
 - The port budgets count from the clock pin of one register near the mean clock arrival, and the
   flow's two-corner session and the sign-off command, one corner at a time on its own
   extraction, choose different registers: on the second pass the flow read the hold of
