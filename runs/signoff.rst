@@ -509,3 +509,16 @@ buffers, at most 64.6 ps at SS (a probe on the SS extraction of the hand-off vie
 of 243.2 ps at SS_eol and 175.0 ps at FF; 125 trunk nets with wire below M5 beyond pin access
 (121 before; three of the new ones are leaf nets that now also feed a port clock buffer).
 ``report-detours`` found 58 nets over 2.5 times their half-perimeter.
+
+Run signoff-eco-port-open
+-------------------------
+
+``signoff run signoff/dme.toml -j 8 --record --out build/signoff/full2``, in full, on the same
+database as run signoff-eco-port, with signoff/pending as committed in 5883286 (the port-skew
+row removed, the electrical row at this database's figures), about 31 minutes. Its verdict::
+
+    SIGNOFF OPEN dme (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every item reads as in run signoff-eco-port; only the report paths in five item texts differ,
+and runs/signoff.csv took the same 20 figures. The clocks check passes (24 of 24 items); the one
+open check is the transition check's 18 clock-tree pins.

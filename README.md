@@ -29,10 +29,10 @@ are met at every corner in both modes (worst setup +4.7 ps at SS_eol, worst hold
 SS_eol), port skew passes (30.0 ps against 50), the clock transitions at the register clock
 pins pass (44.0 ps at TT), the router left no marker, and DRC, LVS, drop, crossings and the RTL
 comparison pass. The one miss, listed in signoff/pending with its figure, is transitions:
-18 pins over 80 ps at SS, worst 147.4 ps, all on clock tree nets above the leaves. The run's
+18 pins over 80 ps at SS, worst 147.4 ps, all on clock tree nets above the leaves. That run's
 verdict was SIGNOFF FAIL only because signoff/pending still held the port-skew row, which had
-nothing left to fail; the row is removed, and the run again with that list is recorded in
-runs/signoff.rst.
+nothing left to fail; with the row removed, run signoff-eco-port-open on the same database gave
+SIGNOFF OPEN (28 passed; open: electrical) with the same figures.
 
 The routed database is repaired in seven ECO stages, each on the one before: threshold swaps on
 the routing stage's database (`make eco`), transition, setup and hold repair with only the
@@ -88,7 +88,7 @@ the routed block is the whole block's timing.
 | static drop per rail | 2% | 1.737% VDD, 1.736% VSS at 116.7 mW (TT, bench workload) | run signoff-eco-port |
 | utilization over the L | 50% at the start | 57.4% over the L (cells, taps and macros) | `make check-cells` on the database of run signoff-eco-port |
 | DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged (101,138 in rules that stock blocks break too); LVS no open or short over 99,712 nets; no router marker | run signoff-eco-port |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale port-skew row of signoff/pending, otherwise open only on electrical (see Status) | run signoff-eco-port |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: electrical) | run signoff-eco-port-open |
 
 The outline that 50% utilization over the L gives from the measured area (8,699 um2 of cells
 with scan twins and 16,152 um2 of macros, 49,702 um2 of core) is a 323.244 x 215.460 um
