@@ -238,6 +238,13 @@ its input buffer counters and the enable of its ring write clock gate. This
 path runs from the elbow to the loader beside the notch and is watched in
 placement. ``s_axis_tready`` still leaves a flip-flop and is not on it.
 
+Without this enable (mutant 93 of run signoff-eco-port) the word that a frozen
+encoder waits for is read in the frozen cycle instead of the next run cycle.
+The word is then freed before the freeze ends, so ``s_axis_tready`` can take
+one more beat while the output is held. The output bytes and the counters do
+not change, and neither the interface nor the model fixes that cycle or that
+beat, so no check against them can fail on it.
+
 Position p of a target has a lookup when p + 4 <= N and a reference has been
 loaded since the core reset. The bucket arbiter takes the lanes of a window
 with a lookup in increasing order.
@@ -322,6 +329,12 @@ The selector decides the window in SEL, whose first position is b.
 One cycle emits in this order: a forced COPY, then the lanes in order with
 the new instruction in its place, then END.
 
+The open flag of the carried match acts only through the hold, the forced
+close and rule 7, and each of these needs a window that an open copy does not
+reach past. At P = 3 no such window reaches the selector (section Ring read
+to decision), so a fault in the flag, such as mutant 101 of run
+signoff-eco-port, changes no output.
+
 Extension reader
 ~~~~~~~~~~~~~~~~
 
@@ -357,6 +370,12 @@ An extension read travels in its own slot through the arbiter, the banks,
 the crossbar and the compare, and never stops for a hold, since a hold waits
 for it. A result that closes a copy always falls in a cycle where the
 selector holds or skips a whole window, so it never lands among literals.
+
+At P = 3 the condition T0 + 16k < N never stops a read. The read that reaches
+N closes the copy four run cycles after its issue, while the reach allows the
+next read only once the selector has moved 14 bytes on, which takes five run
+cycles, so a fault in that condition, such as mutant 94 of run
+signoff-eco-port, changes no output.
 
 Reference arbiter and compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,6 +428,14 @@ strict alternation of writes and reads would cap it at 4 bytes a cycle. The
 macro word has no room for ``m_axis_tlast`` and ``m_axis_tkeep``, so a queue
 of 16 end markers, each holding the word count and the last word's byte count
 of one target, sits beside it. The packer stalls while that queue is full.
+
+Two faults here change no output. At P = 3 an event writes at most three
+literals, into the columns from the write pointer on, so the row that the
+ring gives the columns six and seven places on is never used, and mutant 28 of
+run signoff-eco-port changes only that row. A write enable held high on the
+FIFO macro (mutant 25 of the same run) writes only the word that is read in
+that cycle, and the macro returns the old word, which is written again before
+its next read.
 
 Derivations
 -----------
@@ -812,6 +839,10 @@ rises, a reset that meets the load edge has reached every flip-flop by the
 edge of the level, which it then holds low. The front end also registers
 the core's synchronized reset once before its handshake decides on it, so
 that ``reg_ack``, the read data and the state never split on that edge.
+
+A completion raised in the edge that loads the read data (mutant 110 of run
+signoff-eco-port) loses only this margin. In simulation every flip-flop takes
+a reset at the same edge, so no pin-level test can see it.
 
 Resets
 ~~~~~~

@@ -1,0 +1,159 @@
+Known weaknesses
+================
+
+These are the weaknesses of the routed block that we know of, by area. Of them, only the
+transitions on the clock tree's nets above the leaves are a miss of the sign-off command, and
+that miss stands in signoff/pending with its figure.
+
+Clock tree
+----------
+
+- The clock tree of the second pass has nets that route at three to five times their pins'
+  half-perimeter round the notch's corner and the SRAMs. The transition ECO (``make eco-slew``)
+  put repeaters on the 14 leaf nets among them, which brought the register clock pins under
+  50 ps. But it clocks the registers at the end of the longest detours later than their wires
+  did. The command's skew rose from 157.6 to 221.4 ps, and ``g_bank[7].ext_word[115]`` and
+  ``ext_word[22]`` missed hold until the threshold swaps of ``make eco-slew-vt`` clocked them
+  earlier (+8.3 ps at SS_eol and +2.8 ps at FF_eol in run signoff-eco-data-vt, and the port ECO
+  took the second to +5.3 ps).
+- The tree's nets above the leaves (trunk, split, delay, repeat and SRAM feeds, two gate clones)
+  keep their detours and 18 transitions over 80 ps at SS, up to 147.4 ps, and 125 trunk nets
+  have wire on M2 to M4 beyond pin access. Repeaters there moved whole branches (run
+  eco-slew-trial-clocks: setup -41.6 ps, hold -16.4 ps estimated), so the cure is in placement
+  and the tree.
+- Those detours were already in the routing stage's global route, which led the clock nets,
+  held to M5 to M7, round the signal traffic over the SRAMs in its overflow passes. The clock
+  reroute of ``make eco-clock`` routes the 37 worst of them again on direct guides, but the
+  detours had become part of the tree's balance. Without them about 7,000 of the 9,793 clock
+  pins came 45 to 128 ps earlier (run eco-clock-trial-direct). Its delay buffers give that back
+  to within -13.8 to +12.7 ps a net, in whole buffers of 17.6 to 27.8 ps (run eco-clock-trial).
+- Routed (run eco-clock-routed), the clock reroute's setup matched the estimate (-10.0 against
+  -11.0 ps at SS_eol). But one net's new guide was three times its old route
+  (``clknet_sram_13_0``, 293.6 um of guide for 94.6 um of wire before), and its SRAM missed hold
+  by 92.0 ps at FF_eol. The stage times the rerouted nets on placement estimates and has no stop
+  for a guide longer than the old route.
+- The port ECO's clock buffers are BUFx2, one for each leaf net's group of early port registers
+  (up to 12 flip-flops). 72 of the 107 clock pins behind them read over 50 ps at SS (up to
+  64.6 ps), so the project's clock check at SS went from 74 to 152 pins over the limit. At TT,
+  where the command reads clock-pin transitions, they stay under it (44.0 ps worst). A stronger
+  buffer or smaller groups would keep them under 50 ps at SS, which needs another routed run of
+  the stage.
+- The same buffers clock those registers later against the same input budget. That took the
+  worst hold of the block to +3.9 ps at SS_eol on the input from ``m_axis_tready``, and output
+  setup to ``s_axis_tready`` from +39.4 to +20.0 ps.
+
+ECO stages
+----------
+
+- Data transitions. The last data pin over 80 ps at SS, ``wire56553/A`` at 80.3 ps, sat behind
+  a driver that already had the SLVT master. The port ECO (``make eco-port``) gives such a driver
+  the next drive strength and routes its nets again.
+- The stage ``make eco-data-vt`` reads hold after each swap in a session whose SDC reference
+  register for the port budgets may itself be swapped (it then read setup -1,349.7 ps), so its
+  hold guard is sound for register paths only. flow/eco_data_vt_apply.tcl is a third copy of the
+  threshold-swap stages' apply session.
+- The port ECO (flow/eco_port.tcl) reads the port registers' clock arrivals on the routed wires
+  with the late derates of SS_eol, about 9% above the sign-off command's reading (mean 567.7
+  against 519.8 ps). Its 40 ps threshold therefore flagged 107 registers of the output FIFO,
+  more than the command's figure needs, and clocks them all one BUFx2 later.
+- The port ECO's procedures and sections are copies of the clock reroute's
+  (flow/eco_clock.tcl), kept apart so that neither stage's result is made again. Like the other
+  routing ECOs it routes the 10,558 nets on scan pins again (1:23 of detailed routing at 12
+  threads).
+- The transition, setup and hold ECO (``make eco-hold``) routes only the changed nets, but the
+  router still walks every tile at the full routing's pace and memory (1:18 and 42 GB at 12
+  threads in run eco-hold-estimates). It stops on scan pins of untouched flip-flops without
+  access point (DRT-1231) unless every net on a scan pin is routed afresh, so 10,471 scan nets
+  are routed again in every run.
+- The hold ECO's session times the changed nets on placement estimates, which read setup 9.8 ps
+  better at SS_eol than the routed result. The threshold-swap stage after it (``make eco-vt``)
+  closed that gap. Its setup repair runs without buffer removal, which stopped the incremental
+  global router (GRT-0703).
+- The swap list of the threshold-swap stage on the hold ECO's database
+  (flow/eco_vt_apply.tcl) keeps threshold twins only, so the 10 pin swaps that the repair also
+  found are left out.
+- The transition ECO's (flow/eco_slew.tcl) log line FLW-0192 counts the clock leaf nets among
+  the data nets.
+- The transition ECO's routing procedures (flow/eco_route.tcl) repeat the hold ECO's inline
+  steps, and flow/eco_slew_vt_apply.tcl repeats flow/eco_vt_apply.tcl, so that the earlier
+  stages' results, which later stages build on, are not made again. They are to be merged at the
+  next run from those stages.
+- The transition ECO's detailed routing walks every tile like the hold ECO's (1:28:34 and 42 GB
+  at 12 threads in run eco-slew) and reroutes the 10,565 nets on scan pins.
+
+Timing reading
+--------------
+
+- The port budgets count from the clock pin of one register near the mean clock arrival. The
+  flow's two-corner session and the sign-off command, one corner at a time on its own
+  extraction, choose different registers. On the second pass the flow read the hold of
+  ``s_axis_tdata[55]`` into ``u_loader.in_beat[55]`` 36.5 ps better at FF_eol and the setup of
+  ``s_axis_tready`` 57 ps better at SS_eol than run signoff-second-pass.
+- The hold ECO covers this with margins of 40 ps (hold, registers behind inputs) and 60 ps
+  (setup, output paths), taken from these two paths, not from the command's choice of register.
+  The margins are wider than the need on some paths. The input paths from ``m_axis_tready`` that
+  the flow's sessions read at -3.3 ps pass in run signoff-eco-slew, where the worst setup at
+  SS_eol is a register path (+5.4 ps).
+- In the scan_shift mode the project's timing report reads hold better than the command at
+  TT_eol, SS_eol and FF_eol (+33.2 against +8.3 ps at SS_eol, run signoff-eco-slew). The
+  command's worst shift-mode hold ends on a D pin, the same path as in the functional mode,
+  while the project's report holds ``scan_en`` at 1 and its worst paths end on scan inputs. This
+  reading comes from the two reports' endpoints, not from a path-by-path comparison.
+
+Checks never seen to fail
+-------------------------
+
+These stops have not been seen to fail on a bad input.
+
+- The clock reroute (``make eco-clock``): FLW-0207 to FLW-0236 and FLW-0244 to FLW-0249.
+- The threshold swaps for data transitions (``make eco-data-vt``): FLW-0237 to FLW-0243.
+- The port ECO (``make eco-port``): its own stops FLW-0256 to FLW-0258, and the copied FLW-0217
+  to FLW-0249.
+- The transition ECO (flow/eco_slew.tcl) stops on a violating pin or net that it cannot find,
+  on a net without wire and on a pin that its wire does not reach (FLW-0188 to FLW-0195). None
+  of these stops has been seen to fail, nor have the stops of the swap stage after it
+  (flow/eco_slew_vt_apply.tcl, FLW-0203 to FLW-0206), which repeat those of
+  ``make eco-vt-broken``.
+- The threshold-swap stage on the hold ECO's database (flow/eco_vt_apply.tcl) stops on a swap
+  that changes a cell's outline (FLW-0174, seen to fail in ``make eco-vt-broken``). Its stop on
+  swaps that leave nets without wires (FLW-0175), like the ECO stage's, has not been seen to
+  fail.
+- The ECO stage's stop on a swap that leaves nets without wires has not yet been seen to fail,
+  and neither has the Liberty view's stop on a load table that falls with load. The wire loss
+  that the first of these stops guards against was first caught by the final stage's check for
+  unrouted nets (227 nets), before the swaps moved to a session of their own. The ECO stage's
+  stop on a swap that changes a cell's outline fails on the broken case of
+  ``make eco-apply-broken``.
+
+Synthesis and cell count
+------------------------
+
+- Synthesis of the frozen RTL before commit fd0e687 widened two register arrays of the register
+  file into 128-bit words, so the RTL comparison paired registers by the wrong names. Commit
+  fd0e687 maps register arrays to flip-flops before the memory passes, and the comparison passes
+  in run signoff-second-pass.
+- The cell count is 31% over the planned 50,000 at synthesis, and about 100,000 instances after
+  clock tree and repair (DR-19).
+
+Function and mutants
+--------------------
+
+- At ``POSITIONS`` 3 the selector's hold path cannot act (DR-18).
+- Mutant 110 (``u_regfile.performed`` inverted) raises the completion in the cycle the read data
+  loads. It removes a crossing margin that no pin-level test can see.
+- A ring read and a loader write that meet in one ring bank are settled by a ready signal that
+  crosses from the encoder core to the loader in one cycle (DR-16).
+- The instruction encoder leaves streams dense with short instructions at 5.0 to 5.5 bytes a
+  cycle, not 8.
+
+Floorplan, routing and layout
+-----------------------------
+
+- The reference banks' read-data registers are not held beside their banks by a region, so
+  their gated clock groups spread over the die.
+- The floorplan centres each pin on the die edge, and the global routing stage moves all 248
+  pins inside the die.
+- Detailed routing of the second pass took 2:06 at 12 threads and 37 GB, against 1:13 for the
+  first pass, most of it in the first four iterations.
+- The fakeram macros ship no layout, so the GDS holds them as empty cells, and DRC and LVS take
+  them as their LEF pins.
