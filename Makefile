@@ -123,6 +123,25 @@ views-sdc: views-spef
 views-liberty: views-spef
 	$(STAGE) views/liberty_SS_eol
 
+.PHONY: views-sdc-changed views-liberty-perturbed
+
+# The SDC views' check on a copy whose input stream budget moved from 450 to 440 ps.
+views-sdc-changed: views-sdc
+	mkdir -p build/checks/sdc_changed
+	$(PYTHON) tests/cases/sdc_view_changed/change_budget.py build/flow/views/sdc build/checks/sdc_changed
+	! STAGE_DIR=build/checks/sdc_changed SDC_VIEW_DIR=build/checks/sdc_changed VIEW=sdc_check SIGNOFF_CORNER=SS_eol \
+	  $(OPENROAD_RUN) flow/views.tcl > build/checks/sdc_changed/log 2>&1
+	grep -q "FLW-0307" build/checks/sdc_changed/log
+
+# The Liberty view's check against the block on a copy with the stream port arcs 5% longer.
+views-liberty-perturbed: views-liberty
+	mkdir -p build/checks/liberty_perturbed
+	$(PYTHON) tests/cases/liberty_perturbed/perturb.py build/flow/views/liberty_SS_eol/dme_SS_eol.lib \
+	  build/checks/liberty_perturbed/dme_SS_eol.lib
+	! STAGE_DIR=build/checks/liberty_perturbed LIBERTY_MODEL=build/checks/liberty_perturbed/dme_SS_eol.lib \
+	  VIEW=liberty_check SIGNOFF_CORNER=SS_eol $(OPENROAD_RUN) flow/views.tcl > build/checks/liberty_perturbed/log 2>&1
+	grep -q "FLW-0313" build/checks/liberty_perturbed/log
+
 views: final views-lef views-liberty views-netlist views-spef views-sdc
 
 # OWN SIGN-OFF CHECKS
@@ -137,6 +156,33 @@ check-clocks: views-spef
 
 report-timing: views-spef
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=build/checks/timing $(OPENROAD_RUN) flow/report_timing.tcl
+
+.PHONY: report-clock-wires report-clock-wires-cases
+
+# Clock wire by layer for trunk, mixed and leaf nets, from the routed wires or else the guides.
+report-clock-wires: final
+	CHECK_DB=$(CHECK_DB) CHECK_OUT=build/checks/clock_wires $(OPENROAD_RUN) flow/report_clock_wires.tcl
+
+# The same report on small trees of the kit's cells: the good one passes with one net read from
+# its guides, and a trunk on M3 and M4, a mixed net and a net with neither wire nor guides fail.
+CLOCK_WIRE_CASES := build/checks/clock_wire_cases
+CLOCK_WIRE_RUN = CHECK_DB=$(CLOCK_WIRE_CASES)/$(1).odb CHECK_SDC=tests/cases/clock_wire_layers/tree.sdc \
+	CHECK_OUT=$(CLOCK_WIRE_CASES)/$(1) $(OPENROAD_RUN) flow/report_clock_wires.tcl > $(CLOCK_WIRE_CASES)/$(1).log 2>&1
+
+report-clock-wires-cases: grade
+	mkdir -p $(CLOCK_WIRE_CASES)
+	for case in good trunk_low mixed unread; do \
+	  STAGE_DIR=$(CLOCK_WIRE_CASES) CLOCK_WIRE_CASE=$$case $(OPENROAD_RUN) tests/cases/clock_wire_layers/build_tree.tcl \
+	    > $(CLOCK_WIRE_CASES)/build_$$case.log 2>&1 || exit 1; \
+	done
+	$(call CLOCK_WIRE_RUN,good)
+	grep -q "^core_clk leaf   guide .* clk_right$$" $(CLOCK_WIRE_CASES)/good/clock_wires_by_net.rpt
+	! $(call CLOCK_WIRE_RUN,trunk_low)
+	grep -q "^FAIL layers: core_clk trunk net clk_trunk has .* below M5 beyond pin access (M3 " $(CLOCK_WIRE_CASES)/trunk_low.log
+	! $(call CLOCK_WIRE_RUN,mixed)
+	grep -q "^FAIL tree: core_clk net clk_left drives both clock pins and clock cells (mixed)$$" $(CLOCK_WIRE_CASES)/mixed.log
+	! $(call CLOCK_WIRE_RUN,unread)
+	grep -q "^FAIL read: core_clk net clk_gated has neither routed wire nor guides$$" $(CLOCK_WIRE_CASES)/unread.log
 
 # Routed length against half-perimeter of every signal net over 10 um (detours).
 report-detours: final
@@ -188,7 +234,8 @@ eco-vt-broken: eco-hold
 	test ! -e build/checks/eco_vt_broken/dme.odb
 
 OWN_CHECKS := check-derates check-clocks report-timing check-cells report-detours scan-shift scan-shift-broken \
-	four-state-gate four-state-gate-unreset eco-apply-broken eco-vt-broken
+	four-state-gate four-state-gate-unreset eco-apply-broken eco-vt-broken report-clock-wires report-clock-wires-cases \
+	views-sdc-changed views-liberty-perturbed
 
 # FULL SIGN-OFF
 # Rebuilds everything from the checkout to GDS and the views, runs the sign-off command in

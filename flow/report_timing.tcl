@@ -30,7 +30,31 @@ proc spef_file {corner} {
   return $spef_path/$process.spef
 }
 
-set modes [setting CHECK_MODES {func scan_shift}]
+# The files of each mode are those that sign-off reads, from its configuration.
+proc signoff_modes {file} {
+  set modes [dict create]
+  set stream [open $file r]
+  set name ""
+  set in_mode 0
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {[string match {\[*} $line]} {
+      set in_mode [expr {$line eq {[[mode]]}}]
+      set name ""
+    } elseif {$in_mode && [regexp {^name\s*=\s*"([^"]+)"} $line -> name]} {
+    } elseif {$in_mode && [regexp {^sdc\s*=\s*\[(.*)\]\s*$} $line -> list]} {
+      if {$name eq ""} {
+        error "$file: a mode's sdc list comes before its name"
+      }
+      dict set modes $name [regexp -all -inline {[^", ]+} $list]
+    }
+  }
+  close $stream
+  return $modes
+}
+
+set mode_files [signoff_modes $root_dir/signoff/dme.toml]
+set modes [setting CHECK_MODES [dict keys $mode_files]]
 set corners [setting CHECK_CORNERS $grade_corners]
 set least_slack [setting TIMING_SLACK_PS 0]
 
@@ -42,12 +66,14 @@ proc path_figures {side} {
     return {}
   }
   set endpoint ""
+  set startpoint ""
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
   if {[llength $paths]} {
     set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+    set startpoint [get_full_name [get_property [lindex $paths 0] startpoint]]
   }
   return [list [sta::time_sta_ui $worst] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] \
-    [sta::endpoint_violation_count $side] $endpoint]
+    [sta::endpoint_violation_count $side] $endpoint $startpoint]
 }
 
 if {[info exists ::env(CHECK_SESSION)]} {
@@ -65,17 +91,23 @@ if {[info exists ::env(CHECK_SESSION)]} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
-  read_constraints $root_dir/constraints/$mode.sdc
+  foreach file [dict get $mode_files $mode] {
+    read_constraints $root_dir/$file
+  }
   set_cmd_units -time ps -capacitance fF
+
+  # Recovery, removal and clock gating checks count in setup and hold, as in sign-off.
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 
   set result [dict create setup [path_figures max] hold [path_figures min]]
   set stream [open $out_dir/sessions/$mode.$corner.result w]
   puts $stream $result
   close $stream
-  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-    > $out_dir/sessions/$mode.$corner.setup.rpt
-  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-    > $out_dir/sessions/$mode.$corner.hold.rpt
+  foreach {side name} {max setup min hold} {
+    report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $out_dir/sessions/$mode.$corner.$name.rpt
+  }
   exit 0
 }
 
@@ -91,6 +123,12 @@ if {$spef_path ne ""} {
       puts "FAIL input: [spef_file $corner] does not exist"
       exit 1
     }
+  }
+}
+foreach mode $modes {
+  if {![dict exists $mode_files $mode]} {
+    puts "FAIL input: signoff/dme.toml has no mode $mode"
+    exit 1
   }
 }
 if {![string is double -strict $least_slack]} {
@@ -120,7 +158,10 @@ set report [open $out_dir/timing.rpt w]
 puts $report "Setup and hold in ps, fresh and end-of-life corners, least slack accepted $least_slack ps"
 puts $report "Parasitics: [expr {$spef_path eq "" ? "estimated from placement" : "SPEF from $spef_path"}]"
 puts $report ""
+puts $report "Modes: [join [lmap mode $modes {string cat $mode " (" [join [dict get $mode_files $mode] ", "] ")"}] {, }]"
+puts $report ""
 puts $report [format "%-10s %-7s %9s %10s %7s %9s %10s %7s" mode corner setup_wns setup_tns failing hold_wns hold_tns failing]
+set worst_paths {}
 foreach session $sessions {
   lassign [split $session .] mode corner
   set result_file $out_dir/sessions/$mode.$corner.result
@@ -140,14 +181,19 @@ foreach session $sessions {
       append row [format " %9s %10s %7s" - - -]
       continue
     }
-    lassign $figures worst total count endpoint
+    lassign $figures worst total count endpoint startpoint
     append row [format " %9.1f %10.1f %7d" $worst $total $count]
+    lappend worst_paths [format "%-10s %-7s %-5s %9.1f  %s -> %s" $mode $corner $side $worst $startpoint $endpoint]
     if {$worst < $least_slack} {
       lappend failures [format "%s: %s %s worst slack %.1f ps, under %s ps, at %s" $side $mode $corner $worst $least_slack $endpoint]
     }
   }
   puts $report $row
 }
+puts $report ""
+puts $report "Worst path of each mode, corner and side (full paths in sessions/MODE.CORNER.SIDE.rpt)"
+puts $report [format "%-10s %-7s %-5s %9s  %s" mode corner side slack "startpoint -> endpoint"]
+puts $report [join $worst_paths \n]
 puts $report ""
 foreach line $failures {
   puts $report "FAIL $line"

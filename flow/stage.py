@@ -188,15 +188,18 @@ STAGES = {
         "command": ["env", "VIEW=netlist"] + openroad("flow/views.tcl"),
         "outputs": ["views/netlist/dme.v", "views/netlist/dme_pg.v"],
     },
+    # One SDC for each mode of signoff/dme.toml, checked against its sources at every corner.
     "views/sdc": {
-        "inputs": VIEW_INPUTS + ["build/flow/views/spef_SS/dme_SS.spef"] + CONSTRAINTS,
-        "command": ["env", "VIEW=sdc", "SIGNOFF_CORNER=SS_eol"] + openroad("flow/views.tcl"),
-        "outputs": ["views/sdc/dme.sdc"],
+        "inputs": VIEW_INPUTS + [f"build/flow/views/spef_{process}/dme_{process}.spef" for process in ("SS", "TT", "FF")]
+        + CONSTRAINTS + ["constraints/signoff/*.sdc", "signoff/dme.toml", "/opt/signoff/sdc.tcl"],
+        "command": ["env", "VIEW=sdc"] + openroad("flow/views.tcl"),
+        "outputs": ["views/sdc/dme_func.sdc", "views/sdc/dme_scan_shift.sdc", "views/sdc/sdc_check.rpt"],
     },
+    # The model's stream port arcs are checked against the block's own timing at SS_eol.
     "views/liberty_SS_eol": {
         "inputs": VIEW_INPUTS + ["build/flow/views/spef_SS/dme_SS.spef"] + CONSTRAINTS,
         "command": ["env", "VIEW=liberty", "SIGNOFF_CORNER=SS_eol"] + openroad("flow/views.tcl"),
-        "outputs": ["views/liberty_SS_eol/dme_SS_eol.lib"],
+        "outputs": ["views/liberty_SS_eol/dme_SS_eol.lib", "views/liberty_SS_eol/model_check.rpt"],
     },
 }
 

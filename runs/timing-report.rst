@@ -1,0 +1,78 @@
+Timing report
+=============
+
+The block is timed in both modes at the three process corners, each fresh and at end of life,
+from the routed database of run signoff-eco-port-open (the flow of commit 9d9f04b, streamed from
+the port ECO) and the SS, TT and FF extractions of the hand-off views. Each mode reads the files
+that sign-off reads for it: constraints/func.sdc with constraints/signoff/func_static.sdc
+(``test_mode`` held at 0) for func, and constraints/scan_shift.sdc for scan_shift. Clocks are
+propagated, and recovery, removal and clock gating checks count with setup and hold.
+
+::
+
+    CHECK_DB=build/flow/final/dme.odb CHECK_SPEF=build/flow/views/spef_CORNER/dme_CORNER.spef \
+      CHECK_OUT=/var/cache/gebze-dme/h1/timing CHECK_JOBS=2 \
+      openroad -no_init -no_splash -exit flow/report_timing.tcl
+
+It ended with ``PASS timing at every corner``. Every total negative slack and every count of
+failing endpoints is zero. The worst slacks in ps, beside those of the sign-off command in run
+signoff-eco-port-open:
+
+==========  ========  ===========  ==========  ===============  ==============
+mode        corner    setup WNS    hold WNS    setup, sign-off  hold, sign-off
+==========  ========  ===========  ==========  ===============  ==============
+func        SS        +41.7        +26.9       +41.7            +26.9
+func        SS_eol    +4.7         +3.9        +4.7             +3.9
+func        TT        +168.1       +12.4       +168.1           +12.4
+func        TT_eol    +146.6       +7.0        +146.6           +7.0
+func        FF        +210.5       +5.9        +210.5           +5.9
+func        FF_eol    +193.7       +5.3        +193.7           +5.3
+scan_shift  SS        +6,719.2     +27.2       +6,569.8         +27.2
+scan_shift  SS_eol    +6,690.3     +26.2       +6,552.9         +8.2
+scan_shift  TT        +6,788.0     +12.4       +6,677.3         +12.4
+scan_shift  TT_eol    +6,766.9     +11.6       +6,665.5         +10.2
+scan_shift  FF        +6,827.9     +5.9        +6,738.0         +5.9
+scan_shift  FF_eol    +6,811.3     +5.3        +6,728.8         +5.3
+==========  ========  ===========  ==========  ===============  ==============
+
+The report lists the worst path of each mode, corner and side, and keeps the three worst paths
+of each path group in full under sessions/. The binding paths in the functional mode::
+
+    func       SS_eol  setup       4.7  u_encoder_core.u_extension.returned[34]$_DFFE_PP_/QN -> u_encoder_core.u_extension.compared[14]$_DFFE_PP_/D
+    func       SS_eol  hold        3.9  m_axis_tready -> u_out_fifo.buffer_count[0]$_SDFF_PP0_/D
+    func       FF_eol  hold        5.3  u_packer.held_data[41]$_SDFFE_PP0P_/QN -> u_out_fifo.marker_head[1]$_SDFFE_PP0P_/SI
+
+Script changes
+--------------
+
+Before this run the functional mode read constraints/func.sdc alone, and the report named only
+the endpoint of a failing path. The script now takes each mode's files from signoff/dme.toml,
+enables the recovery, removal and gating checks, and lists the start and end of the worst path
+of all 24 mode, corner and side pairs. On this database the 24 figures are the same as in the
+script's earlier run beside run signoff-eco-port-open: holding ``test_mode`` at 0 removes only
+the scan reset bypass, which sets no worst path.
+
+Shift mode against sign-off
+---------------------------
+
+In the functional mode the report gives the command's figures at every corner. In the shift mode
+it reads up to 18.0 ps more hold slack (at SS_eol) and 82 to 149 ps more setup slack. The cause
+is in the kit's clock gate models. Each ICG cell has an unconditional arc from ``CLK`` to
+``GCLK``, which carries both edges, and conditional arcs that carry the falling edge alone, one
+of them with ``when : "(ENA) + (!ENA * SE)"``. With ``scan_en`` held at 1 that condition is true,
+so OpenSTA disables the unconditional arc in its favour, and the rising clock edge stops at
+every clock gate. The flip-flops behind the gates then see no active edge in shift, and their
+paths are not timed. The command's own copies of the SEQ libraries (build/signoff/full2/liberty)
+have those ``when`` lines removed, so it times them: its worst shift hold, +8.2 ps at SS_eol, is
+the path from ``u_ref_bank[7]`` into ``g_bank[7].ext_word[115]``, clocked through
+``clkgate_clone_75``.
+
+The same models move the shift budgets' reference registers. Reading the sources unchanged, the
+timer takes the mean clock arrival over the ungated registers alone and picks other registers
+than the command, which picks those of the functional mode at every corner. The shift worst
+setup path starts at ``scan_in[4]``, so it moves with them: the hand-off SDC view, which keeps
+the command's registers, reads +6,758.6 ps at SS_eol in shift against the report's +6,690.3 ps.
+
+This is not fixed. The report would need the clock gate models without those conditions, which
+means a changed copy of the kit's Liberty, so its shift-mode figures leave the gated flip-flops
+out and are not a sign-off figure.
