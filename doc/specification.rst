@@ -615,7 +615,9 @@ Macro                  Size (um)    Count  Area (um2)
 Total                                      16,151.52
 =====================  ===========  =====  ===============
 
-The floorplan stage computes the outline from the synthesized netlist.
+The outline was computed once, from the netlist frozen with the RTL, and is
+now a fixed input of the floorplan stage (323.244 by 215.460 um), which the
+floorplan check holds.
 
 1. The standard-cell area C is summed from the LEF sizes, with every
    flip-flop except the reset synchronizers' counted at the size of its scan
@@ -653,24 +655,19 @@ floorplan scaled by core area) make about 73,300 cells, 47% over the planned
 50,000. No allowed P reaches the plan, since P = 3 saved only 6,000 cells
 against P = 4. The miss stands open in the Gebze-DME design review, DR-19.
 
-The P = 3 netlist has 7,787.7 um2 of standard cells before scan and taps, or
-C = 8,825.8 um2 with the scan twins, which gives a core area A of
-49,955 um2. The computation above then gives the outline that we
-fix at RTL freeze.
+The frozen P = 3 netlist gives C = 8,706.0 um2 with the scan twins, so A is
+49,715 um2. The computation above then gives the fixed outline.
 
 =======================  ======================
-Item                     P = 3
+Item                     Frozen outline
 =======================  ======================
-Die bounding box         324.000 x 216.000 um
-Notch                    162.000 x 108.000 um
-Core over the L          50,174 um2
+Die bounding box         323.244 x 215.460 um
+Bounding box area        69,646.2 um2
+Notch                    161.622 x 107.730 um
+Die (the L)              52,234.7 um2
+Core over the L          49,926.1 um2
 Starting utilization     49.8%, taps excluded
 =======================  ======================
-
-The floorplan stage has so far run only on the P = 4 netlist, where it gave
-C = 9,608.2 um2, a die of 328.860 by 219.240 um and a notch of 164.430 by
-109.620 um. The P = 3 figures above come from the same computation on the
-P = 3 netlist and are not yet confirmed by a floorplan run.
 
 If a flow stage cannot handle a polygonal die, the die is the bounding box
 and the notch is a placement and routing blockage on every layer, and the run
@@ -708,7 +705,9 @@ Output stream                               south                       75
 ==========================================  ==========================  ====
 
 The 97 west pins fit the 216 um west edge, and the 76 input stream pins fit
-the 108 um notch edge.
+the 108 um notch edge. Each pin is a 0.24 um deep shape inside the die with one
+side on its edge, placed FIRM by the floorplan stage, and no later step moves
+it.
 
 Macros, halos and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,6 +721,46 @@ access. The floorplan makes it 16.2 um wide in the reference pairs and
 the M2 and M3 tracks to the pins stay free. Every macro has a halo of
 2.16 um. A macro sits flush with the core edge or at least 14 um from it,
 which leaves no sliver that placement cannot use.
+
+Crossing at the elbow
+~~~~~~~~~~~~~~~~~~~~~
+
+The bucket row leaves a 16.9 um corridor between the last bucket bank and the
+notch edge, and the read data of the north-west arm must cross the bucket row
+to the crossbar at the elbow. We counted the vertical tracks across the arm
+boundary (y = 105.57 um) against the signals that cross it.
+
+=============================================  =========
+Signals crossing the arm boundary              Count
+=============================================  =========
+Read data of ``u_ref_bank[0..3]``              512
+Read data of the two ring banks                128
+Loader writes to the south (data, address,     about 200
+enables)
+Clock trunk branches                           2
+Total                                          about 840
+=============================================  =========
+
+=============================================  =========
+Vertical tracks across the boundary            Count
+=============================================  =========
+M3 in the corridor (0.036 um pitch), half      235
+left to pin access
+M5 over the whole arm (0.048 um), less the     3,070
+straps' 6%
+M7 over the whole arm (0.064 um), less the     2,260
+straps' 8%
+M3 in the channels and the group gap between   about 1,000
+the bucket banks, half left to pin access
+Total                                          about 6,500
+=============================================  =========
+
+The crossing takes about 13% of the vertical tracks, and the macros leave M5
+and M7 free above them, so the corridor needs no widening. The SE arm's 512
+read bits run west below the notch over 103 um of rows, with 2,145 M4 and
+1,609 M6 tracks. The clock trunk keeps its own corridor: the row of the clock
+pin (y = 59 um), under the bucket row and over standard-cell rows from the
+west edge to the hub.
 
 Power grid
 ~~~~~~~~~~
@@ -772,28 +811,56 @@ The tree is built in these steps, each in the clock tree stage of the flow.
 
 - A BUFx24 beside each clock pin takes the outside driver's load, so the trunk
   is driven from inside the block.
-- Every clock gate is an ICGx4. An ICGx1 cannot drive the first buffers of its
-  gated tree within the 50 ps limit.
-- The SRAM clock pins come off the clock before the tree is built. The tree
-  builder would otherwise put them with the clock gates on one macro tree and
-  clock them a gated subtree earlier than the flip-flops.
-- OpenROAD's tree builder builds the trees in LVT BUFx12 and BUFx16f with a
-  BUFx24 root.
-- A leaf net whose far sinks see more than 40 ps at the slow corner is shared
-  between its driver and clones of it, each beside its share of the sinks and
-  fed from the driver's own input, so the sinks keep their level.
-- Each SRAM clock pin gets a BUFx12 beside it. Its feed starts at the register
-  tree's buffer whose arrival, plus the feed's delay, comes nearest the median
-  flip-flop arrival, and is repeated every 60 um.
-- The tree builder balances gated branches against free ones only coarsely
-  (means 406 to 479 ps at SS on the first tree). BUFx2 delay cells in front of
-  an early gate, or of an early leaf buffer, bring each leaf's mean arrival to
-  within 10 ps of the 90th percentile of the leaf means. A later branch
-  cannot be made earlier, so the few leaves above that target stay as built.
+- The ``core_clk`` trunk is a chain of BUFx24 cells at most 45 um apart along
+  the clock pin's row, under the bucket row, to a hub in the corridor between
+  the last bucket bank and the notch edge. Every horizontal run of the trunk
+  lies over rows, not macros. The cells are placed from a query of the
+  database (the pin, the bucket banks and the reference banks) and fixed.
+- Each of four regions gets one BUFx24 branch buffer: the south-west corner and
+  the south-east arm at the centre of their clock sinks, and the west and
+  east halves of the north-west arm (split at the last reference bank) in the
+  row strip above the bucket row, over the gap of the bucket row nearest their
+  sinks. A branch west of the hub leaves the trunk at the trunk cell below it,
+  the south-east branch at the hub.
+- Every clock gate is an ICGx4, cloned until the flip-flops of each clone fit
+  a 40 um box. An ICGx1 cannot drive the first buffers of its gated tree
+  within the 50 ps limit.
+- The SRAM clock pins come off the clock before the tree is built, and the
+  tree builder (OpenROAD's, in LVT BUFx12 and BUFx16f, clusters of at most 8
+  sinks within 18 um, buffers at most 20 um apart) builds the tree below each
+  branch and each gate.
+- A net whose far sinks see more than 40 ps at the slow corner is shared
+  between its driver and clones of it, and a sink over 50 um from its driver
+  is reached through repeaters.
+- A clock net drives only sequential clock pins (a leaf net) or only buffer
+  and gate inputs (a trunk net). Buffer and gate inputs found on a leaf net move
+  to the leaf buffer's own input net, and the stage fails if any net still
+  drives both. The global router holds to M5 to M7 only the nets that reach no
+  sequential clock pin, so this rule is what keeps the trunk off the lower
+  layers.
+- The tree builder hangs every gate at the leaf level of its region, so a gated
+  flip-flop came a gate and a gated tree later than a free one. Each gate moves
+  up to the ungated trunk net within 40 um whose arrival, plus the gate's own
+  delay to its flip-flops, comes nearest the median free flip-flop arrival
+  without passing it. A gate is never moved from under another gate.
+- BUFx4 delay cells in front of the earlier branches bring the regions' median
+  arrivals together.
+- Each SRAM clock pin gets a BUFx12 beside it, fed from the ungated trunk net
+  whose arrival, plus the feed, comes nearest the median flip-flop arrival
+  without passing it. A feed longer than 45 um gets BUFx12 repeaters along an
+  L, first along the rows and then up the macro's pin channel. The SRAMs are
+  never fed from a gated net.
+- BUFx2 delay cells in front of an early gate, or of an early leaf buffer,
+  bring each leaf's mean arrival to within 10 ps of the 90th percentile of the
+  leaf means. A later branch cannot be made earlier.
 
-The leaf nets (those that drive a flip-flop, gate or SRAM clock pin) are
-routed on M2 to M7 and every other clock net on M5 to M7, which is the global
-router's own rule for clock layers.
+After the tree stage no step edits the tree: the repairs run with every clock
+net and every tree buffer marked dont-touch (the gates stay free, since their
+enables are data pins). The global routing stage stops when a trunk net's
+global route is over 1.3 times the rectilinear spanning tree of its pins, plus
+4 um, and gives the leaves one more balance on the global routes before the
+repairs. ``make check-clocks-cts`` reads the slew at every tree pin and the
+skew with the SRAM pins at every corner and mode on the tree stage's database.
 
 The register file (settings, status, errors and counters) is in the
 ``core_clk`` domain, and the ``reg_clk`` domain holds only the port's front
