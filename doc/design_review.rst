@@ -341,3 +341,176 @@ built. The register port failed one, and the bench showed it before the fix.
        low. The interface specification states that a request high at the
        release is never acknowledged and must be withdrawn.
      - ``first_access``
+
+The rows below come from a review of the third pass's clock tree and elbow floorplan, made
+before the tree was routed. Unless a row names another run, a figure at a corner was read in
+a session of its own on the database of the tree stage of the third pass (run
+cts-third-pass), with placement estimates and the clock wires at M5's resistance, and a
+latency is the late arrival with that corner's derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-26
+     - The tree stage tells the timer of its edits with ``sta::network_changed``, which
+       drops the constraints' clocks, and with them the derates and the clock pin's driving
+       cell. On the stage's own database one such call turns two clocks and a flip-flop
+       median of 454.4 ps at ``SS_eol`` into no clock and 401.6 ps. Every figure from
+       FLW-0084 to FLW-0103 is such an underated, unclocked arrival. The log's leaf means of
+       391.9 to 447.6 ps are 443.3 to 503.3 ps at ``SS_eol``, and the 25 ps leaf stage, the
+       22 ps delay step and the 10 ps tolerance are nominal figures. The slew pass on global
+       routes now being added to the routing stage calls the same procedure before
+       ``repair_timing``, which would then repair without clocks.
+     - high
+     - Read the constraints again after every ``network_changed`` and stop any measurement
+       that finds no clock. The log then gives ``SS_eol`` figures, and the step and
+       tolerance are set in them.
+     - the tree stage of the third pass (run cts-third-pass), read again in a session of its
+       own on that stage's database. No check in the flow stops on a timer without clocks
+       yet.
+   * - DR-27
+     - The tree stage leaves 64 tree pins on 17 nets over the 50 ps clock limit at SS, worst
+       81.1 ps at ``clkbuf_0_clknet_gate_clone_60/A``, and 13 at ``FF_eol``, although
+       nothing after the tree may edit it. The slew pass skips nets driven by a clock gate
+       or a fixed trunk cell, and the SRAM feeds and delay cells come after its last pass.
+       Thirteen gates drive 39 to 83 um to the first buffers of their trees (50.7 to 81.1
+       ps), the three branch nets reach 54.9 to 69.4 ps, and ``clknet_split_209``, one
+       BUFx16f, drives the first repeaters of seven SRAM feeds and five lifted gates across
+       157 um (52.0 to 74.5 ps).
+     - high
+     - Run the slew pass last in the tree stage, let it upsize gates and branch buffers or
+       split their nets, and give each SRAM feed's first stage a net of its own. The stage
+       fails while any tree pin is over 50 ps at SS on its own estimates.
+     - run cts-third-pass. The project's clock check on that database is not yet run.
+   * - DR-28
+     - Each SRAM feed stage is costed at the median leaf stage (25.0 ps, FLW-0084), but a
+       BUFx12 driving a 37 to 45 um segment takes 36 to 49 ps at ``SS_eol``. The longest
+       feed, to ``u_ref_bank[0]`` over 259.2 um with five repeaters, keeps every stage at
+       20.0 to 28.2 ps of slew, but its six stages take 237.7 ps at ``SS_eol``, about 218 ps
+       without the derates, against 150 ps planned, and its pin arrives 46.5 ps after the
+       flip-flop median of 454.5 ps. All 19 SRAM pins arrive after the median, 14 of them by
+       more than 20 ps, and ``u_ref_bank[2]`` is the block's latest sink (503.3 ps). The
+       code weighs lateness three times earliness instead of refusing it, and the leaf
+       balance then pads early SRAM leaves toward the 90th percentile, as it did for the
+       output FIFO's SRAM. One north-centre net feeds bucket banks 0 and 1, reference banks
+       2 to 5 and ring bank 0, so reference banks 4 and 5 hang 118 and 131 um away on
+       another region's tree. At ``FF_eol`` 771 SRAM input pins missed hold before repair,
+       worst -91.0 ps at ``u_bucket_bank[1]`` ``we_in``, whose loader register is clocked at
+       229.7 ps (early) and the bank at 320.7 ps (late). The repair then added 5,812 hold
+       buffers.
+     - high
+     - The rule that a feed never passes the median is right, since an SRAM input needs 50
+       ps of hold and the read path has margin. Cost each feed from the timer once it is
+       placed and move its tap until the pin is at or below the median, take taps only from
+       the macro's own region, and leave SRAM leaves out of the 90th-percentile balance.
+     - run cts-third-pass (FLW-0083), and the repair after the tree in the third pass (run
+       cts-repair-third-pass) for the hold buffers
+   * - DR-29
+     - For 2,747 register pairs (every eighth flip-flop with up to three of its register
+       startpoints), the launch branch below the last shared tree cell has a median of 254
+       ps in 8 stages and a 90th percentile of 353 ps in 11 stages at ``SS_eol``. The late
+       1.10 against the early 0.95 costs about 0.14 of that, 35 to 48 ps. Launch late less
+       capture early is 50.3 ps at the median, 73.3 ps at the 90th percentile and 117.3 ps
+       at worst. For hold, capture late less launch early is 18.7, 37.5 and 53.7 ps at
+       ``FF_eol`` and 33.7, 60.3 and 78.9 ps at ``SS_eol``, before the 10 ps uncertainty.
+       The late latency spreads over 60.5 ps at ``SS_eol`` and 56.4 ps at ``FF_eol``, which
+       leaves about 20 ps of the 80 ps for routing. Paths part this high because the regions
+       part at the trunk, because gates sit in other regions (of the 719 flip-flops of the
+       north-west region, 247 hang below the north-centre branch and 192 below the
+       south-west one), and because 1,559 BUFx2 cells each delay one gate or leaf.
+     - medium
+     - Take a gate only onto nets of its own branch, put the delay for a group of early
+       leaves at their common driver, and bring the late tail earlier before padding the
+       rest. The flip-flops spread over only 18 ps from the 10th to the 90th percentile, so
+       the tail (the SRAMs of DR-28 and the gated tree of ``clkgate_clone_63`` at 497 ps)
+       sets the skew.
+     - run cts-third-pass, and run cts-repair-third-pass, whose hold closes at +12.5 ps at
+       ``FF_eol`` after 5,812 buffers. Skew on routed wires is not yet measured.
+   * - DR-30
+     - A lifted gate's clock leads its flip-flops by its own tree. Gate clock pins arrive at
+       270.7 to 380.7 ps at ``SS_eol`` against a flip-flop median of 454.5 ps, so an enable
+       path loses up to 184 ps against a register path. The worst setup of the tree's
+       database is such a check, -57.8 ps at ``u_loader.u_head_gate``, whose enable comes
+       from ``u_encoder_core.run_q`` (clocked at 463.6 ps) while its clock arrives at 252.8
+       ps from the north-centre tree, with a 61.1 ps setup time. Like DR-16, it runs from
+       the encoder core's run register to the loader. The lift also crosses regions within
+       its 40 um reach, so two BUFx4 in front of the north-west branch left that region's
+       median at 314.2 ps in the log (314.9 ps before, FLW-0096 and FLW-0099).
+     - medium
+     - Lift a gate only as far as its enable's slack allows and only within its branch. The
+       repair after the tree closed this path (+15.2 ps at ``SS_eol``) with SLVT cells and
+       wire buffers on the enable, which routing can slow again.
+     - run cts-third-pass and run cts-repair-third-pass
+   * - DR-31
+     - The leaf and trunk rule keeps nets apart, but the router still takes trunk nets below
+       M5. In the second pass, with the same router settings, 116 of 2,773 nets that reach
+       no register or SRAM clock pin had M2 to M4 guides in gcells that hold none of their
+       pins (run grt-margin15). After detailed routing 73 such nets had more than 2 um of M2
+       to M4 wire beyond the 3 um of pin access, 1,178 um in all, such as 65.1 um on
+       ``clknet_sram_15_1`` (run route-second-pass-full). Only 9 nets were mixed then. The
+       routing stage's three incremental routes after the detour check, each after a
+       detailed placement that may move any unfixed tree cell, are checked neither for
+       layers nor for detours.
+     - high
+     - Fix the placement of every tree cell after the tree stage, check every trunk net's
+       guides for M2 to M4 outside its pin gcells after the last incremental route and stop
+       on any, and run the clock check's layer part on each routed and ECO database.
+     - runs grt-margin15 and route-second-pass-full. The third pass is not yet routed.
+   * - DR-32
+     - The detour stop judges length only, and only on the first global route. It stopped
+       the third pass twice (run grt-third-pass): on 40 trunk nets with a quarter of M5 to
+       M7 held back, and on 24 with a tenth, although that route had no overflow on any
+       layer and used 0.47% of M7. The worst lie mostly in the hub south of the notch corner
+       (x 158 to 208 um, y 56 to 103 um), where the trunk's horizontal runs have only M6
+       beside the south-east arm's 512 read bits. ``clknet_gate_clone_48`` took 183.5 um for
+       a 48.2 um tree, roughly 25 ps more on M5, and ``clknet_sram_10_feed_1``, whose leg
+       runs at y = 91 um across bucket banks 4 to 6, took 128.8 um for 47.9 um. Half the
+       flagged nets pass the bound by less than 20 um, about 2 ps, so the stop can halt a
+       good tree, while leaf nets and the later reroutes are never judged.
+     - medium
+     - Judge a trunk net by how far its sinks' arrival moves from placement estimates to
+       global routes (stop above 5 ps) and keep the length ratio as a warning. Judge again
+       after the last incremental route and in every ECO stage, run feed legs over rows as
+       the trunk's are, and keep gate and split nets in the hub short.
+     - run grt-third-pass, both attempts (FLW-0122 and FLW-0123)
+   * - DR-33
+     - The crossing table undercounts. 1,479 nets cross the arm boundary (y = 105.57 um) in
+       the placed database of the third pass (run place-third-pass), against about 840. It
+       leaves out the bucket read data that the loader's insertion takes north (8 x 16
+       bits), the ring's write path through ``u_encoder_core.u_lookup``, of whose 1,493
+       cells the placer put 902 north of the boundary, and the clock, whose tree crosses on
+       40 nets (run cts-third-pass), not 2. The track counts agree with the tech LEF pitches
+       (M3 0.036 um, M5 0.048 um, M7 0.064 um) and with the grid, whose M5 straps take 2.9
+       um of the boundary's 157.3 um and 8.2 um over the bucket row. With the same macros,
+       the second pass routed 1,440 wires across the middle of the bucket row (923 on M3,
+       436 on M5, 81 on M7), about 18% of the tracks, without overflow. The vertical tracks
+       therefore need no widening. The horizontal demand at the hub, where the detours of
+       DR-32 lie, is not counted. There 1,332 M4 and 505 M6 wires crossed x = 161.6 um below
+       the notch, about 62% of M4's tracks.
+     - low
+     - Correct the table, and add the horizontal count at the hub with the clock's M6 runs.
+     - run place-third-pass, and runs grt-margin15 and route-second-pass-full
+   * - DR-34
+     - A gate lifted onto a net below another gate would be gated twice, and an SRAM fed
+       from such a net would lose its free-running clock.
+     - low
+     - No fault in the tree and routing stages. Both take their candidates from the nets
+       above every gate, a gate moves only from such a net, and the later edits (separation,
+       delay cells, splits) put buffers on the same net. No check holds this after the ECO
+       stages, so the tree's net rule check should also fail when an SRAM pin or a lifted
+       gate has a gate above it.
+     - reviewed in the tree and routing stages' scripts. The ECO stages were not reviewed.
+   * - DR-35
+     - The specification says the clock check reads skew at every corner and mode, but it
+       reads skew in the functional mode at ``SS_eol`` and ``FF`` only, so a skew miss at
+       ``TT``, ``SS`` or ``FF_eol`` passes.
+     - low
+     - Read skew at all six corners by default, or state the two corners in the
+       specification with the reason.
+     - reviewed in the clock check's code, not run
