@@ -731,14 +731,14 @@ to the crossbar at the elbow. We counted the vertical tracks across the arm
 boundary (y = 105.57 um) against the signals that cross it.
 
 =============================================  =========
-Signals crossing the arm boundary              Count
+Nets crossing the arm boundary, placed         Count
 =============================================  =========
-Read data of ``u_ref_bank[0..3]``              512
-Read data of the two ring banks                128
-Loader writes to the south (data, address,     about 200
-enables)
-Clock trunk branches                           2
-Total                                          about 840
+Read data of ``u_ref_bank[0..3]`` and the      about 640
+ring banks
+Loader writes, bucket read data taken north,   about 800
+and the ring's write path
+Clock tree nets                                40
+Total (placed database of the third pass)      1,479
 =============================================  =========
 
 =============================================  =========
@@ -755,12 +755,15 @@ the bucket banks, half left to pin access
 Total                                          about 6,500
 =============================================  =========
 
-The crossing takes about 13% of the vertical tracks, and the macros leave M5
-and M7 free above them, so the corridor needs no widening. The SE arm's 512
-read bits run west below the notch over 103 um of rows, with 2,145 M4 and
-1,609 M6 tracks. The clock trunk keeps its own corridor: the row of the clock
-pin (y = 59 um), under the bucket row and over standard-cell rows from the
-west edge to the hub.
+The crossing takes about 23% of the vertical tracks, and the macros leave M5
+and M7 free above them, so the corridor needs no widening. The second pass
+routed 1,440 wires across the middle of the bucket row (about 18% of the
+tracks) without overflow. The horizontal demand below the notch at the hub is
+the tighter one: there 1,332 M4 and 505 M6 wires crossed x = 161.6 um in the
+second pass, about 62% of M4's tracks, and the clock's horizontal runs have
+only M6 (design review, DR-32 and DR-33). The clock trunk keeps its own
+corridor: the row of the clock pin (y = 59 um), under the bucket row and over
+standard-cell rows from the west edge to the hub.
 
 Power grid
 ~~~~~~~~~~
