@@ -4,7 +4,7 @@ STAGE := $(PYTHON) flow/stage.py
 export FLOW_THREADS ?= 8
 
 .PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt eco-slew eco-slew-vt eco-data-vt eco-clock eco-port final views \
-	views-spef views-lef views-netlist views-sdc views-liberty \
+	views-spef views-lef views-netlist views-sdc views-liberty layout-picture \
 	check-clocks report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
 	four-state-gate-unreset eco-apply-broken eco-vt-broken report-detours signoff-full signoff \
 	test-model sram-models four-state signoff-function signoff-early check-floorplan ci
@@ -143,6 +143,10 @@ views-liberty-perturbed: views-liberty
 	grep -q "FLW-0313" build/checks/liberty_perturbed/log
 
 views: final views-lef views-liberty views-netlist views-spef views-sdc
+
+# The routed layout for the README (runs/layout.png is committed from run signoff-eco-port-open).
+layout-picture: final
+	FLOW_THREADS=2 klayout -zz -r flow/render_layout.py -rd gds=build/flow/final/dme.gds -rd png=build/flow/final/layout.png
 
 # OWN SIGN-OFF CHECKS
 # These cover what the sign-off command does not measure. Each fails on a miss or on an
