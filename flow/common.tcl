@@ -76,6 +76,15 @@ proc save_stage {} {
   write_db $stage_dir/$top.odb
 }
 
+# CELL CHOICE
+# Repair and the tree never take the x1p and xp sizes, the clock gates (the flow sizes them
+# itself), flops without a scan twin or with the wrong polarity, or latches.
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+
+proc set_flow_dont_use {} {
+  set_dont_use $::flow_dont_use
+}
+
 # CONSTRAINTS
 # Any warning while the SDC is read fails the stage, so a name that matches
 # nothing stops the flow.

@@ -14,7 +14,7 @@ set_cmd_units -time ps -capacitance fF
 # M1 holds the cells' pins. Only nets that drive no clock pin directly take the clock
 # layers, so the tree's leaf nets may use the lower ones.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+set_flow_dont_use
 
 read_constraints $root_dir/constraints/func.sdc
 

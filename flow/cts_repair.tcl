@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set_cmd_units -time ps -capacitance fF
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+set_flow_dont_use
 
 # Port budgets count from the mean clock arrival once the clocks propagate.
 set ::clock_tree_built 1

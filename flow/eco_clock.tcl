@@ -35,7 +35,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_cmd_units -time ps -capacitance fF
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+set_flow_dont_use
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc
 

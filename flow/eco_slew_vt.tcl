@@ -20,7 +20,7 @@ set_kit_rc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_cmd_units -time ps -capacitance fF
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+set_flow_dont_use
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc
 foreach corner {SS_eol FF_eol} {

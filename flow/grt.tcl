@@ -12,7 +12,7 @@ set_cmd_units -time ps -capacitance fF
 # take M5 to M7.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+set_flow_dont_use
 
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc

@@ -13,7 +13,7 @@ set_routing_layers -signal M1-M7 -clock M5-M7
 
 # The platform's fractional and hold-only sizes, the clock gates, and the flip-flops
 # without a scan twin stay out of repair.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+set_flow_dont_use
 
 read_constraints $root_dir/constraints/func.sdc
 check_constraints 1
