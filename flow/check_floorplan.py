@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # PLAN FIGURES
 ASPECT_RATIO = 1.5
+DIE_SIZE = (323.244, 215.460)
 UTILIZATION_RANGE = (40.0, 60.0)
 EDGE_CLEARANCE = 14.0
 FLUSH_TOLERANCE = 0.3
@@ -222,6 +223,9 @@ def check_outline(block, dbu):
     x0, y0, x1, y1 = die.box
     width, height = x1 - x0, y1 - y0
     print(f"die {width:.3f} x {height:.3f} um")
+    if abs(width - DIE_SIZE[0]) > 1e-3 or abs(height - DIE_SIZE[1]) > 1e-3:
+        fail(f"outline: bounding box is {width:.3f} x {height:.3f} um, not the fixed "
+             f"{DIE_SIZE[0]:.3f} x {DIE_SIZE[1]:.3f} um")
     if abs(width / height - ASPECT_RATIO) > 0.01 * ASPECT_RATIO:
         fail(f"outline: bounding box is {width:.3f} x {height:.3f} um, ratio {width / height:.3f}, not 1.5:1")
     if not die.valid or not core.valid:
@@ -592,6 +596,17 @@ def pin_edge(rect, die, tolerance=0.01):
     return "inside"
 
 
+def inside_die(rect, die, tolerance=1e-3):
+    x0, y0, x1, y1 = die.box
+    if rect[0] < x0 - tolerance or rect[1] < y0 - tolerance or rect[2] > x1 + tolerance \
+            or rect[3] > y1 + tolerance:
+        return False
+    if die.elbow is None:
+        return True
+    ex, ey = die.elbow
+    return not overlaps(rect, (ex, ey, x1, y1), tolerance)
+
+
 def wanted_edge(name):
     if name.startswith("s_axis_"):
         return "notch east-facing"
@@ -625,6 +640,9 @@ def check_pins(block, dbu, die):
             layer = box.getTechLayer().getName()
             if layer not in PIN_LAYERS:
                 fail(f"pins: {name} is on {layer}, outside M1 to M7")
+        for box in boxes:
+            if not inside_die(box_rect(box, dbu), die):
+                fail(f"pins: {name} reaches outside the die")
         wanted = wanted_edge(name)
         edges = sorted({pin_edge(box_rect(box, dbu), die) for box in boxes})
         if wanted is None:

@@ -42,10 +42,23 @@ foreach inst [$block getInsts] {
   }
   set logic_area [expr {$logic_area + [master_area $master]}]
 }
-set target_utilization 0.5
-set core_target [expr {($logic_area + $macro_area) / $target_utilization}]
-puts [format "floorplan: logic %.0f um2 (scan twins counted), macros %.0f um2, core target %.0f um2" \
-  $logic_area $macro_area $core_target]
+# OUTLINE
+# The outline was fixed at RTL freeze (specification, section Outline): 50% utilization over
+# the L from the frozen netlist's cell area, scan twins counted, and the macros. The die is a
+# 1.5:1 box without its north-east quarter, and the core is the die shrunk by eight rows, so
+# the notch edges keep the same margin.
+set die_width 323.244
+set die_height 215.460
+set row_height 0.27
+set site_width 0.054
+set margin [expr {8 * $row_height}]
+
+proc l_area {width height margin} {
+  return [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $height / 4.0}]
+}
+
+puts [format "floorplan: logic %.0f um2 (scan twins counted), macros %.0f um2, %.1f%% of the L-shaped core" \
+  $logic_area $macro_area [expr {100 * ($logic_area + $macro_area) / [l_area $die_width $die_height $margin]}]]
 
 # MACRO SIZES
 proc macro_size {master_name} {
@@ -55,28 +68,8 @@ proc macro_size {master_name} {
 lassign [macro_size fakeram_256x128] ref_width ref_height
 lassign [macro_size fakeram_256x64] ring_width ring_height
 lassign [macro_size fakeram7_256x32] bucket_width bucket_height
-
-# OUTLINE
-# The die is a 1.5:1 box without its north-east quarter. The core is the die
-# shrunk by a margin of eight rows, so the notch edges keep the same margin. The
-# south-east arm must also hold a reference bank with 14 um below it, which can
-# lower the utilization a little under its target.
-set row_height 0.27
-set site_width 0.054
-set margin [expr {8 * $row_height}]
-
-proc l_area {width height margin} {
-  return [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $height / 4.0}]
-}
-
-set die_height [snap_up [expr {sqrt($core_target / 1.125)}] [expr {2 * $row_height}]]
-while {1} {
-  set die_width [snap_up [expr {1.5 * $die_height}] [expr {2 * $site_width}]]
-  set arm_height [expr {$die_height / 2.0 - 2 * $margin}]
-  if {[l_area $die_width $die_height $margin] >= $core_target && $arm_height >= $ref_height + 14.1} {
-    break
-  }
-  set die_height [expr {$die_height + 2 * $row_height}]
+if {$die_height / 2.0 - 2 * $margin < $ref_height + 14.0} {
+  utl::error FLW 18 "the south-east arm cannot hold a reference bank with 14 um below it"
 }
 set notch_x [expr {$die_width / 2.0}]
 set notch_y [expr {$die_height / 2.0}]
@@ -267,7 +260,8 @@ foreach inst $macros {
 
 # PINS
 # Pins go on the tracks of the layer that leaves their edge: M4 on vertical edges, M5 on
-# the south edge. Each interface is spread evenly over its stretch of edge.
+# the south edge. Each interface is spread evenly over its stretch of edge, and each pin lies
+# inside the die with one side on the edge. They are FIRM, so no later step moves them.
 proc bus_ports {pattern} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -278,7 +272,7 @@ proc bus_ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-proc spread_pins {names layer edge fixed from to} {
+proc spread_pins {names layer edge fixed inward from to} {
   set count [llength $names]
   if {$count == 0} {
     return
@@ -288,12 +282,17 @@ proc spread_pins {names layer edge fixed from to} {
     utl::error FLW 16 "[llength $names] pins do not fit between $from and $to um"
   }
   set position [expr {$from + $pitch / 2.0}]
+  set depth 0.24
+  set centre [expr {$fixed + $inward * $depth / 2.0}]
   foreach name $names {
     set track [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
     if {$edge eq "vertical"} {
-      place_pin -pin_name $name -layer $layer -location [list $fixed $track] -pin_size {0.24 0.024} -placed_status
+      place_pin -pin_name $name -layer $layer -location [list $centre $track] -pin_size [list $depth 0.024] -placed_status
     } else {
-      place_pin -pin_name $name -layer $layer -location [list $track $fixed] -pin_size {0.024 0.24} -placed_status
+      place_pin -pin_name $name -layer $layer -location [list $track $centre] -pin_size [list 0.024 $depth] -placed_status
+    }
+    foreach bpin [[$::block findBTerm $name] getBPins] {
+      $bpin setPlacementStatus FIRM
     }
     set position [expr {$position + $pitch}]
   }
@@ -305,17 +304,17 @@ foreach pattern {scan_out* scan_in* scan_en test_mode reg_rdata* reg_ack reg_wda
   set west_pins [concat $west_pins [bus_ports $pattern]]
 }
 set west_top [expr {$bucket_y - 4.0}]
-spread_pins $west_pins M4 vertical 0 [expr {$west_top - 0.5 * [llength $west_pins]}] $west_top
+spread_pins $west_pins M4 vertical 0 1 [expr {$west_top - 0.5 * [llength $west_pins]}] $west_top
 
 set output_pins [bus_ports m_axis_*]
 set fifo_centre [expr {$fifo_x + $ring_width / 2.0}]
 set half_span [expr {0.25 * [llength $output_pins]}]
-spread_pins $output_pins M5 horizontal 0 [expr {$fifo_centre - $half_span}] [expr {$fifo_centre + $half_span}]
+spread_pins $output_pins M5 horizontal 0 1 [expr {$fifo_centre - $half_span}] [expr {$fifo_centre + $half_span}]
 
 set input_pins [bus_ports s_axis_*]
 set ring_centre [expr {$core_north - $ring_height}]
 set half_span [expr {0.25 * [llength $input_pins]}]
-spread_pins $input_pins M4 vertical $notch_x [expr {$ring_centre - $half_span}] [expr {$ring_centre + $half_span}]
+spread_pins $input_pins M4 vertical $notch_x -1 [expr {$ring_centre - $half_span}] [expr {$ring_centre + $half_span}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

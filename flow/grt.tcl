@@ -17,57 +17,6 @@ set_flow_dont_use
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc
 
-# PINS INSIDE THE DIE
-# The floorplan centres each pin on the die edge, so half of it lies outside. Before routing
-# each pin is moved inward by that half, along its own track.
-proc inside_die {x y} {
-  set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
-  set count [$points size]
-  set inside 0
-  for {set i 0} {$i < $count} {incr i} {
-    set a [$points get $i]
-    set b [$points get [expr {($i + 1) % $count}]]
-    if {([$a getY] > $y) != ([$b getY] > $y)} {
-      set crossing [expr {[$a getX] + double($y - [$a getY]) * ([$b getX] - [$a getX]) / ([$b getY] - [$a getY])}]
-      if {$x < $crossing} {
-        set inside [expr {!$inside}]
-      }
-    }
-  }
-  return $inside
-}
-
-set moved_pins 0
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set x0 [$box xMin]
-      set y0 [$box yMin]
-      set x1 [$box xMax]
-      set y1 [$box yMax]
-      set width [expr {$x1 - $x0}]
-      set height [expr {$y1 - $y0}]
-      set centre_x [expr {($x0 + $x1) / 2}]
-      set centre_y [expr {($y0 + $y1) / 2}]
-      if {[inside_die [expr {$x0 + 1}] $centre_y] && [inside_die [expr {$x1 - 1}] $centre_y] &&
-          [inside_die $centre_x [expr {$y0 + 1}]] && [inside_die $centre_x [expr {$y1 - 1}]]} {
-        continue
-      }
-      if {$width > $height} {
-        set centre_x [expr {$centre_x - ([inside_die [expr {$x1 - 1}] $centre_y] ? -$width / 2 : $width / 2)}]
-      } else {
-        set centre_y [expr {$centre_y - ([inside_die $centre_x [expr {$y1 - 1}]] ? -$height / 2 : $height / 2)}]
-      }
-      set dbu [$block getDbUnitsPerMicron]
-      place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] \
-        -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
-        -pin_size [list [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]] -placed_status
-      incr moved_pins
-    }
-  }
-}
-utl::info FLW 120 "$moved_pins pins moved inside the die"
-
 # GLOBAL ROUTING
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing

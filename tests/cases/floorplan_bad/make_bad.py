@@ -150,7 +150,23 @@ def bucket_groups_merged(block):
 def s_axis_pin_south(block):
     dbu = block.getDbUnitsPerMicron()
     x = round(40.0 * dbu)
-    redraw_pin(block, "s_axis_tvalid", "M5", (x - 12, -120, x + 12, 120))
+    redraw_pin(block, "s_axis_tvalid", "M5", (x - 12, 0, x + 12, 240))
+
+
+def pin_half_outside(block):
+    bterm = block.findBTerm("reg_addr[0]")
+    box = next(box for bpin in bterm.getBPins() for box in bpin.getBoxes())
+    width = box.xMax() - box.xMin()
+    redraw_pin(block, "reg_addr[0]", "M4", (box.xMin() - width // 2, box.yMin(), box.xMax() - width // 2,
+                                            box.yMax()))
+
+
+def die_taller(block):
+    dbu = block.getDbUnitsPerMicron()
+    points = [(p.getX(), p.getY()) for p in block.getDieAreaPolygon().getPoints()]
+    top = max(y for x, y in points)
+    grown = [odb.Point(x, y + round(2.7 * dbu) if y == top else y) for x, y in points]
+    block.setDieArea(odb.Polygon(grown))
 
 
 def pin_on_m8(block):
@@ -269,8 +285,8 @@ def mixed_chain(block):
 
 CASES = {function.__name__: function for function in [
     macro_in_notch, macro_r90, macro_not_fixed, macro_near_edge, macro_overlap, macro_renamed,
-    ring_faces_west, ref_bank_off_north, bucket_groups_merged, s_axis_pin_south, pin_on_m8,
-    supply_pin_on_m8, low_utilization, rectangle_die, cell_in_halo, row_in_halo, max_layer_m9,
+    ring_faces_west, ref_bank_off_north, bucket_groups_merged, s_axis_pin_south, pin_half_outside, pin_on_m8,
+    supply_pin_on_m8, low_utilization, rectangle_die, die_taller, cell_in_halo, row_in_halo, max_layer_m9,
     unstitched, plain_flop, short_chain, synchronizer_last, mixed_chain]}
 
 
