@@ -5,7 +5,7 @@ export FLOW_THREADS ?= 8
 
 .PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt eco-slew eco-slew-vt eco-data-vt eco-clock eco-port final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
-	check-clocks report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
+	check-clocks check-clocks-cts report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
 	four-state-gate-unreset eco-apply-broken eco-vt-broken report-detours signoff-full signoff \
 	test-model sram-models four-state signoff-function signoff-early check-floorplan ci
 
@@ -134,6 +134,12 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit
 
 check-clocks: views-spef
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=build/checks/clocks $(OPENROAD_RUN) flow/check_clocks.tcl
+
+# The same check on the clock tree stage's database, on placement estimates and without the
+# layers, hours before routing.
+check-clocks-cts: cts
+	CHECK_DB=build/flow/cts/dme.odb CHECK_SPEF= CHECK_WIRES=0 CHECK_OUT=build/checks/clocks_cts \
+	  $(OPENROAD_RUN) flow/check_clocks.tcl
 
 report-timing: views-spef
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=build/checks/timing $(OPENROAD_RUN) flow/report_timing.tcl

@@ -358,7 +358,10 @@ foreach number [list $slew_limit $skew_limit $pin_access_um] {
 }
 
 # SESSIONS IN PARALLEL
-set sessions {layers}
+# Before detailed routing there are no wires to measure, so CHECK_WIRES=0 leaves the layer
+# session out and says so in the report.
+set check_wires [setting CHECK_WIRES 1]
+set sessions [expr {$check_wires ? {layers} : {}}]
 foreach mode $modes {
   foreach corner $corners {
     lappend sessions $mode.$corner
@@ -388,7 +391,8 @@ foreach session $sessions {
 }
 
 # SLEW REPORT
-if {[llength $sessions] < 2} {
+set timing_sessions [lsearch -all -inline -not -exact $sessions layers]
+if {![llength $timing_sessions]} {
   fail "slew: no mode and corner selected"
 }
 set report [open $out_dir/slew.rpt w]
@@ -397,7 +401,7 @@ puts $report "Parasitics: [expr {$spef_path eq "" ? "estimated from placement" :
 puts $report ""
 puts $report [format "%-10s %-7s %-8s %6s %6s %9s  %s" mode corner clock pins over worst_ps "worst pin"]
 set offenders {}
-foreach session [lrange $sessions 1 end] {
+foreach session $timing_sessions {
   if {![dict exists $results $session]} {
     continue
   }
@@ -449,7 +453,7 @@ puts $report "Spread of late clock latency over flip-flop and SRAM clock pins, f
 puts $report ""
 puts $report [format "%-8s %-7s %6s %9s %9s %9s  %s" clock corner sinks min_ps max_ps spread_ps "earliest and latest sink"]
 set skew_seen 0
-foreach session [lrange $sessions 1 end] {
+foreach session $timing_sessions {
   if {![dict exists $results $session] || ![dict exists [dict get $results $session] skew]} {
     continue
   }
@@ -590,10 +594,13 @@ set summary [open $out_dir/summary.rpt w]
 if {[llength $failures]} {
   puts $summary [join [lmap line $failures {string cat "FAIL " $line}] \n]
 } else {
-  puts $summary "PASS clock slew, skew and layers"
+  puts $summary "PASS clock slew, skew[expr {$check_wires ? { and layers} : {}}]"
+}
+if {!$check_wires} {
+  puts $summary "NOT CHECKED clock layers: no routed wires read (CHECK_WIRES=0)"
 }
 close $summary
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS clock slew, skew and layers, reports in $out_dir"
+puts "PASS clock slew, skew[expr {$check_wires ? { and layers} : { (layers not checked)}}], reports in $out_dir"

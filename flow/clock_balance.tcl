@@ -27,12 +27,8 @@ proc flip_flop_clock {iterm} {
 # reg_clk is asynchronous to it and keeps the tree that it was built with.
 proc leaf_arrivals {} {
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match ICG* $master] && ![string match clk* [$inst getName]]} {
-      continue
-    }
-    set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  foreach inst [lindex [clock_tree_nets core_clk] 1] {
+    set output [tree_output $inst]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
@@ -46,7 +42,7 @@ proc leaf_arrivals {} {
       set total [expr {$total + $arrival}]
       incr count
     }
-    if {$count && [clock_port_above $inst] eq "core_clk"} {
+    if {$count} {
       lappend leaves [list $inst [expr {$total / $count}] $count]
     }
   }

@@ -12,9 +12,8 @@ proc refresh_clock_timing {} {
 
 proc clock_net_slews {limit} {
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_* $name] && ![string match *clkbuf* $name]} {
+  foreach inst [concat [lindex [clock_tree_nets core_clk] 1] [lindex [clock_tree_nets reg_clk] 1]] {
+    if {[string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
       continue
     }
     set output [$inst findITerm Y]
@@ -164,6 +163,9 @@ proc repeat_long_clock_wires {max_length} {
       continue
     }
     set driver_inst [$driver getInst]
+    if {[$driver_inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
     if {[$net getSigType] ne "CLOCK" && ![string match ICG* [[$driver_inst getMaster] getName]] &&
         ![string match clkbuf* [$driver_inst getName]] && ![string match delaybuf* [$driver_inst getName]]} {
       continue

@@ -19,6 +19,21 @@ estimate_parasitics -placement
 report_to clock_skew_before.rpt report_clock_skew -digits 1
 report_to timing_before.rpt report_worst_slack -max -digits 1
 
+# The tree is finished: repairs leave its cells and nets alone.
+source $flow_dir/clock_tree.tcl
+set tree_objects {}
+foreach port {core_clk reg_clk} {
+  lassign [clock_tree_nets $port] nets cells
+  foreach net $nets {
+    lappend tree_objects [get_nets [$net getName]]
+  }
+  foreach inst $cells {
+    lappend tree_objects [get_cells [$inst getName]]
+  }
+}
+set_dont_touch $tree_objects
+check_clock_net_rule
+
 # TIMING REPAIR
 # The SRAMs' inputs need about 50 ps of hold at the fast corner; the margin keeps the
 # routed design clear of the hold uncertainty.
@@ -51,13 +66,11 @@ foreach corner {SS_eol FF_eol} {
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
 }
-set buffers 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    incr buffers
-  }
+set tree_cells 0
+foreach port {core_clk reg_clk} {
+  incr tree_cells [llength [lindex [clock_tree_nets $port] 1]]
 }
-puts $stream "clock_buffers $buffers"
+puts $stream "clock_tree_cells $tree_cells"
 puts $stream "cells [llength [$block getInsts]]"
 close $stream
 puts [exec cat $stage_dir/cts.rpt]

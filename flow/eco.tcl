@@ -1,91 +1,317 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage drt
+set started [clock seconds]
+
+# ROUTED DATABASE
+# ECO_DB names another routed database, for a trial; the routing stage's marker report is read
+# from beside it.
+set from_db $build_dir/drt/dme.odb
+if {[info exists ::env(ECO_DB)]} {
+  set from_db $::env(ECO_DB)
+}
+read_kit_lefs
+read_db $from_db
 suppress_message STA 1212
 read_kit_libs {SS_eol FF_eol}
 set_kit_rc
 set block [ord::get_db_block]
 set_cmd_units -time ps -capacitance fF
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_flow_dont_use
 
+# PORT BUDGETS AT BOTH CORNERS
+# The sign-off command counts each port budget from the register nearest the mean clock arrival
+# at one corner, while at_mean_arrival in this two-corner session picks one register near both
+# means. Each budget is set twice instead, from the register that the sessions of
+# flow/eco_check.tcl found at SS_eol and at FF_eol, and the timer takes the worse of the two, so
+# that no port path reads better here than in the sign-off at either corner.
+set ::eco_references [dict create]
+foreach corner {SS_eol FF_eol} {
+  set stream [open $stage_dir/reference_before_$corner.txt r]
+  while {[gets $stream line] >= 0} {
+    lassign $line clock pin
+    dict lappend ::eco_references $clock $pin
+  }
+  close $stream
+}
+foreach command {set_input_delay_cmd set_output_delay_cmd} {
+  rename ::sta::$command ::sta::eco_$command
+  proc ::sta::$command {pin edge clock clock_edge reference args} [format {
+    if {$reference eq "NULL"} {
+      return [eco_%1$s $pin $edge $clock $clock_edge $reference {*}$args]
+    }
+    foreach name [lsort -unique [dict get $::eco_references [sta::get_name $clock]]] {
+      eco_%1$s $pin $edge $clock $clock_edge [get_pins $name] {*}[lreplace $args 3 3 1]
+    }
+  } $command]
+}
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc
 
-# PARASITICS OF THE ROUTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
+# PARASITICS
+# The kit has one set of extraction rules, so both corners read the same extraction. Nets
+# that the repairs make or change are estimated from their placement.
 foreach corner {SS_eol FF_eol} {
   read_spef -corner $corner $stage_dir/routed.spef
 }
-report_to timing_before.rpt report_checks -path_delay max -group_path_count 5 -digits 1
-set before {}
-foreach corner {SS_eol FF_eol} {
-  lappend before [format "%s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner]]
+est::set_parasitics_src placement
+
+proc figures {label} {
+  set lines {}
+  foreach corner {SS_eol FF_eol} {
+    lappend lines [format "%s %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f hold_tns_ps %.1f" \
+      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  return $lines
+}
+set report [figures estimate_before]
+
+# FIXED CELLS AND NETS
+# The clock tree is never edited after the tree stage. The reference registers of the port
+# budgets keep their masters too.
+set tree_nets {}
+set tree_cells {}
+set stream [open $stage_dir/clock_tree.txt r]
+while {[gets $stream line] >= 0} {
+  switch [lindex $line 0] {
+    net {lappend tree_nets [get_nets [lindex $line 1]]}
+    cell {lappend tree_cells [get_cells [lindex $line 1]]}
+  }
+}
+close $stream
+set_dont_touch $tree_nets
+set_dont_touch $tree_cells
+set reference_cells {}
+foreach pin [lsort -unique [concat {*}[dict values $::eco_references]]] {
+  lappend reference_cells [get_cells -of_objects [get_pins $pin]]
+}
+set_dont_touch $reference_cells
+lappend report "dont_touch clock_nets [llength $tree_nets] clock_cells [llength $tree_cells] reference_registers [llength $reference_cells]"
+
+# A net whose pins change or move loses its wires. A pin is known by its cell, its name and
+# its shape's box.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port/[$bterm getName]"
+  }
+  return [lsort $pins]
 }
 
-# SETUP BY THRESHOLD SWAPS
-# Detailed routing of the whole design again after a repair with sizing and hold buffers gave
-# far worse clock leaf nets and timing (run eco-full), and routing only the changed nets broke
-# on guides that miss pins (run eco-routed). The routed database therefore takes threshold
-# swaps only; hold and slew misses stay for the next placement and routing. The resizer loses
-# the wires of the nets on each cell it swaps, so this session only finds the swaps, and
-# flow/eco_apply.tcl makes them on the routed database, where a swap keeps the wires.
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap
 
-# The resizer also sizes a few cells in this sequence (two on the routed database of the second
-# pass). A new size changes the cell's outline or pins, so only changes between the L and SL
-# twins of one cell are kept; the others are counted in the report and left out.
-proc vt_twin {master} {
-  regsub {_ASAP7_75t_(L|SL)$} $master {} base
-  return $base
-}
-set swaps {}
-set dropped {}
+# REPAIR
+set setup_margin 10
+set hold_margin 5
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+# Buffer removal, the first move of the default sequence, stopped the incremental global router
+# on a pin that no route reached (GRT-0703).
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap sizeup buffer"
+repair_timing -hold -hold_margin $hold_margin
+lappend report {*}[figures estimate_after]
+report_to setup_estimate.rpt report_checks -path_delay max -group_path_count 5 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+report_to hold_estimate.rpt report_checks -path_delay min -group_path_count 5 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+
+# LEGALIZATION
+# Only new and resized cells move; every other cell is LOCKED and gets its own status back.
+set added 0
+set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
   if {![dict exists $masters $name]} {
-    utl::error FLW 136 "the repair added cell $name"
-  }
-  set old [dict get $masters $name]
-  if {$old ne $master} {
-    if {[vt_twin $old] eq [vt_twin $master]} {
-      lappend swaps [list $name $old $master]
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set old [dict get $masters $name]
+    set new [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_S?L$} $old {}] eq [regsub {_ASAP7_75t_S?L$} $new {}]} {
+      incr swapped
     } else {
-      lappend dropped [list $name $old $master]
+      incr resized
+    }
+  } elseif {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]} {
+    $inst setPlacementStatus [lindex [dict get $places $name] 0]
+  }
+}
+check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [lrange [dict get $places $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+lappend report "cells_added $added" "cells_resized $resized" "threshold_swaps $swapped" "unchanged_cells_moved $moved"
+
+# WIRES TO ROUTE AGAIN
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+
+# Nets of the routing stage's markers.
+set marker_nets {}
+set stream [open [file dirname $from_db]/drc.rpt r]
+while {[gets $stream line] >= 0} {
+  foreach word [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $word 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend marker_nets [$net getName]
     }
   }
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
-  utl::error FLW 137 "the repair removed cells"
-}
-set stream [open $stage_dir/swaps.txt w]
-foreach swap $swaps {
-  puts $stream $swap
-}
 close $stream
 
-set stream [open $stage_dir/eco.rpt w]
-puts $stream "swaps [llength $swaps]"
-puts $stream "sizings_left_out [llength $dropped]"
-foreach change $dropped {
-  puts $stream "left_out $change"
+# PIN CONNECTIONS ON THE ROUTER'S TILE EDGES
+# The router splits a wire at the edge of its tile and marks the piece that ends inside a pin
+# as a pin connection. Where a tile edge crosses the M2 bar of an SDFH scan pin, the piece on
+# one side ends on the bar in a tile that holds none of the pin's access points. The routing
+# stage never came back to that tile, but the first three iterations of an incremental run
+# walk every tile on the same grid, find the pin through that end and stop with DRT-1231 (run
+# eco-hold-margins and the others named the same pins, on the grids of the iterations that
+# stopped). Those nets are routed afresh, and only they. The grids are those of the router's
+# first three iterations: tiles of seven gcells, offset by 0, -2 and -5 gcells.
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set origin [lindex $grid_x 0]
+set tile [expr {7 * $gcell}]
+set edges {}
+foreach offset {0 -2 -5} {
+  lappend edges [expr {($origin + $offset * $gcell) % $tile}]
 }
-foreach line $before {
-  puts $stream "before $line"
+set edge_pins {}
+set edge_nets 0
+set decoder [odb::dbWireDecoder]
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set ends {}
+  set layer ""
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $path_codes} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension == 0 && ([expr {$x % $tile}] in $edges || [expr {$y % $tile}] in $edges)} {
+        lappend ends [list $layer $x $y]
+      }
+    }
+  }
+  set hit 0
+  foreach end $ends {
+    lassign $end layer x y
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer box
+        if {$shape_layer eq $layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          lappend edge_pins [list [$net getName] [$iterm getName] [$layer getName] $x $y]
+          set hit 1
+        }
+      }
+    }
+  }
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    incr edge_nets
+  }
 }
-foreach corner {SS_eol FF_eol} {
-  puts $stream [format "estimate %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner]]
+set stream [open $stage_dir/tile_edge_pins.txt w]
+foreach entry $edge_pins {
+  puts $stream $entry
 }
 close $stream
-puts [exec cat $stage_dir/eco.rpt]
+lappend report "changed_nets $changed" "marker_nets [llength $marker_nets]" "tile_edge_pin_nets $edge_nets"
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+lappend report "nets_to_route $unwired"
+
+proc write_report {report} {
+  global stage_dir
+  set stream [open $stage_dir/eco.rpt w]
+  puts $stream [join $report \n]
+  close $stream
+  puts [join $report \n]
+}
+
+# ECO_TRIAL stops here, before detailed routing, with the database and the report.
+if {[info exists ::env(ECO_TRIAL)]} {
+  lappend report "trial_seconds [expr {[clock seconds] - $started}]"
+  write_report $report
+  write_db $stage_dir/trial.odb
+  exit
+}
+
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+write_db $stage_dir/routed.odb
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+
+lappend report "cells [llength [$block getInsts]]" "seconds [expr {[clock seconds] - $started}]"
+write_report $report
+
+# The database is written before any extraction, which drops the router's patches.
+save_stage

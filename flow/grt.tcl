@@ -17,10 +17,117 @@ set_flow_dont_use
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc
 
+source $flow_dir/clock_tree.tcl
+source $flow_dir/clock_split.tcl
+source $flow_dir/clock_balance.tcl
+
 # GLOBAL ROUTING
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+# CLOCK DETOURS
+# A trunk net that the router leads far round congestion takes the balance of the tree with
+# it, so the stage stops when a trunk net's global route exceeds its pins' half-perimeter by
+# more than the allowed ratio (plus one tile at each end for the pin access).
+proc trunk_detours {ratio} {
+  global stage_dir
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names {}
+  set spans [dict create]
+  foreach port {core_clk reg_clk} {
+    foreach net [lindex [clock_tree_nets $port] 0] {
+      if {[clock_net_kind $net] ne "trunk" || [$net getBTerms] ne ""} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      dict set spans [$net getName] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      lappend names [$net getName]
+    }
+  }
+  report_wire_length -net [join $names " "] -global_route -file $stage_dir/clock_wire_length.csv
+  set stream [open $stage_dir/clock_wire_length.csv r]
+  set detours {}
+  set read 0
+  while {[gets $stream line] >= 0} {
+    set fields [split $line ,]
+    set name [lindex $fields 0]
+    if {![dict exists $spans $name]} {
+      continue
+    }
+    incr read
+    set length [lindex $fields 2]
+    set span [dict get $spans $name]
+    if {$length > $ratio * $span + 4.0} {
+      lappend detours [list $name $length $span]
+    }
+  }
+  close $stream
+  if {$read != [dict size $spans]} {
+    utl::error FLW 121 "global route lengths read for $read of [dict size $spans] trunk clock nets"
+  }
+  return $detours
+}
+set detours [trunk_detours 1.3]
+foreach detour $detours {
+  lassign $detour name length span
+  utl::warn FLW 122 [format "trunk clock net %s: %.1f um of global route for %.1f um of half-perimeter" $name $length $span]
+}
+if {[llength $detours]} {
+  utl::error FLW 123 "[llength $detours] trunk clock nets take detours over 1.3 times their half-perimeter"
+}
+
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The leaves were balanced on placement estimates. One more pass on the global routes' wires
+# adds delay buffers where a leaf now comes early, and the tree is left alone from here on.
+proc refresh_clock_timing {} {
+  sta::network_changed
+  estimate_parasitics -global_routing
+}
 estimate_parasitics -global_routing
+report_to clock_skew_routed.rpt report_clock_skew -digits 1
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set leaves [leaf_arrivals]
+set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+set target [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
+set step 22.0
+set early {}
+foreach leaf $leaves {
+  lassign $leaf inst mean count
+  if {$mean < $target - 10.0} {
+    lappend early [list $inst [expr {max(1, int(round(($target - $mean) / $step - 0.2)))}]]
+  }
+}
+global_route -start_incremental
+set ::clock_delay_count [expr {[info exists ::clock_delay_count] ? $::clock_delay_count : 100000}]
+foreach entry $early {
+  lassign $entry inst count
+  insert_delay $inst [expr {min($count, 4)}] $delay_master
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_clock.rpt
+utl::info FLW 124 [format "%d early leaves given delay on global routes, target %.1f ps from %.1f" \
+  [llength $early] $target [lindex $means 0]]
+estimate_parasitics -global_routing
+check_clock_net_rule
 report_to timing_before.rpt report_worst_slack -max -digits 1
+
+# From here on the tree is not edited.
+set tree_cells {}
+set tree_nets {}
+foreach port {core_clk reg_clk} {
+  lassign [clock_tree_nets $port] nets cells
+  set tree_nets [concat $tree_nets $nets]
+  set tree_cells [concat $tree_cells $cells]
+}
+set_dont_touch [concat [lmap net $tree_nets {get_nets [$net getName]}] \
+  [lmap inst $tree_cells {get_cells [$inst getName]}]]
 
 # REPAIR ON ROUTED WIRES
 # Each repair is followed by legalization and an incremental reroute of the nets it touched.

@@ -163,10 +163,8 @@ def pin_half_outside(block):
 
 def die_taller(block):
     dbu = block.getDbUnitsPerMicron()
-    points = [(p.getX(), p.getY()) for p in block.getDieAreaPolygon().getPoints()]
-    top = max(y for x, y in points)
-    grown = [odb.Point(x, y + round(2.7 * dbu) if y == top else y) for x, y in points]
-    block.setDieArea(odb.Polygon(grown))
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + round(2.7 * dbu)))
 
 
 def pin_on_m8(block):
