@@ -27,8 +27,11 @@ foreach port {core_clk reg_clk} {
   foreach net $nets {
     lappend tree_objects [get_nets [$net getName]]
   }
+  # Clock gates stay free, since their enables are data pins that repair may buffer.
   foreach inst $cells {
-    lappend tree_objects [get_cells [$inst getName]]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_objects [get_cells [$inst getName]]
+    }
   }
 }
 set_dont_touch $tree_objects

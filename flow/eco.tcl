@@ -38,10 +38,10 @@ foreach command {set_input_delay_cmd set_output_delay_cmd} {
   rename ::sta::$command ::sta::eco_$command
   proc ::sta::$command {pin edge clock clock_edge reference args} [format {
     if {$reference eq "NULL"} {
-      return [eco_%1$s $pin $edge $clock $clock_edge $reference {*}$args]
+      return [::sta::eco_%1$s $pin $edge $clock $clock_edge $reference {*}$args]
     }
-    foreach name [lsort -unique [dict get $::eco_references [sta::get_name $clock]]] {
-      eco_%1$s $pin $edge $clock $clock_edge [get_pins $name] {*}[lreplace $args 3 3 1]
+    foreach name [lsort -unique [dict get $::eco_references [::sta::get_name $clock]]] {
+      ::sta::eco_%1$s $pin $edge $clock $clock_edge [::get_pins $name] {*}[lreplace $args 3 3 1]
     }
   } $command]
 }

@@ -26,8 +26,40 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 # CLOCK DETOURS
 # A trunk net that the router leads far round congestion takes the balance of the tree with
-# it, so the stage stops when a trunk net's global route exceeds its pins' half-perimeter by
-# more than the allowed ratio (plus one tile at each end for the pin access).
+# it, so the stage stops when a trunk net's global route exceeds the shortest tree of its pins
+# by more than the allowed ratio (plus one tile at each end for the pin access). The shortest
+# tree is the half-perimeter for two pins and the rectilinear spanning tree for more, which
+# lies at most half above the Steiner tree.
+proc spanning_length {points} {
+  set count [llength $points]
+  set total 0.0
+  set best [lrepeat $count 1e30]
+  set inside [lrepeat $count 0]
+  lset best 0 0.0
+  for {set step 0} {$step < $count} {incr step} {
+    set next -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $inside $i] && ($next < 0 || [lindex $best $i] < [lindex $best $next])} {
+        set next $i
+      }
+    }
+    lset inside $next 1
+    set total [expr {$total + [lindex $best $next]}]
+    lassign [lindex $points $next] x y
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $inside $i]} {
+        continue
+      }
+      lassign [lindex $points $i] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < [lindex $best $i]} {
+        lset best $i $distance
+      }
+    }
+  }
+  return $total
+}
+
 proc trunk_detours {ratio} {
   global stage_dir
   set block [ord::get_db_block]
@@ -39,30 +71,31 @@ proc trunk_detours {ratio} {
       if {[clock_net_kind $net] ne "trunk" || [$net getBTerms] ne ""} {
         continue
       }
-      set xs {}
-      set ys {}
+      set points {}
       foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
       }
-      dict set spans [$net getName] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      dict set spans [$net getName] [spanning_length $points]
       lappend names [$net getName]
     }
   }
-  report_wire_length -net [join $names " "] -global_route -file $stage_dir/clock_wire_length.csv
-  set stream [open $stage_dir/clock_wire_length.csv r]
+  # Each line reads "grt: NET LENGTH PINS".
+  report_wire_length -net [join $names " "] -global_route -file $stage_dir/clock_wire_length.rpt
+  set stream [open $stage_dir/clock_wire_length.rpt r]
   set detours {}
   set read 0
   while {[gets $stream line] >= 0} {
-    set fields [split $line ,]
-    set name [lindex $fields 0]
+    if {[lindex [split [string trim $line]] 0] ne "grt:"} {
+      continue
+    }
+    set name [lindex [split [string trim $line]] 1]
     if {![dict exists $spans $name]} {
       continue
     }
     incr read
-    set length [lindex $fields 2]
+    set length [lindex [split [string trim $line]] 2]
     set span [dict get $spans $name]
     if {$length > $ratio * $span + 4.0} {
       lappend detours [list $name $length $span]
@@ -77,10 +110,10 @@ proc trunk_detours {ratio} {
 set detours [trunk_detours 1.3]
 foreach detour $detours {
   lassign $detour name length span
-  utl::warn FLW 122 [format "trunk clock net %s: %.1f um of global route for %.1f um of half-perimeter" $name $length $span]
+  utl::warn FLW 122 [format "trunk clock net %s: %.1f um of global route for a %.1f um tree of its pins" $name $length $span]
 }
 if {[llength $detours]} {
-  utl::error FLW 123 "[llength $detours] trunk clock nets take detours over 1.3 times their half-perimeter"
+  utl::error FLW 123 "[llength $detours] trunk clock nets take detours over 1.3 times the shortest tree of their pins"
 }
 
 # CLOCK BALANCE ON GLOBAL ROUTES
@@ -126,8 +159,13 @@ foreach port {core_clk reg_clk} {
   set tree_nets [concat $tree_nets $nets]
   set tree_cells [concat $tree_cells $cells]
 }
-set_dont_touch [concat [lmap net $tree_nets {get_nets [$net getName]}] \
-  [lmap inst $tree_cells {get_cells [$inst getName]}]]
+set tree_objects [lmap net $tree_nets {get_nets [$net getName]}]
+foreach inst $tree_cells {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_objects [get_cells [$inst getName]]
+  }
+}
+set_dont_touch $tree_objects
 
 # REPAIR ON ROUTED WIRES
 # Each repair is followed by legalization and an incremental reroute of the nets it touched.
