@@ -3,7 +3,7 @@ STAGE := $(PYTHON) flow/stage.py
 # Placement and routing repeat exactly only at a fixed thread count.
 export FLOW_THREADS ?= 8
 
-.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts grt route eco eco-hold eco-vt eco-slew eco-slew-vt eco-data-vt eco-clock eco-port final views \
+.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts cts-repair grt route eco eco-hold eco-vt eco-slew eco-slew-vt eco-data-vt eco-clock eco-port final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
 	check-clocks check-clocks-cts report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
 	four-state-gate-unreset eco-apply-broken eco-vt-broken report-detours signoff-full signoff \
@@ -37,7 +37,10 @@ place: pdn check-derates
 cts: place
 	$(STAGE) cts
 
-grt: cts
+cts-repair: cts
+	$(STAGE) cts_repair
+
+grt: cts-repair
 	$(STAGE) grt
 
 # Detailed routing is the longest stage and runs on more threads, pinned like the rest.
@@ -137,8 +140,8 @@ check-clocks: views-spef
 
 # The same check on the clock tree stage's database, on placement estimates and without the
 # layers, hours before routing.
-check-clocks-cts: cts
-	CHECK_DB=build/flow/cts/dme.odb CHECK_SPEF= CHECK_WIRES=0 CHECK_OUT=build/checks/clocks_cts \
+check-clocks-cts: cts-repair
+	CHECK_DB=build/flow/cts_repair/dme.odb CHECK_SPEF= CHECK_WIRES=0 CHECK_OUT=build/checks/clocks_cts \
 	  $(OPENROAD_RUN) flow/check_clocks.tcl
 
 report-timing: views-spef
@@ -151,8 +154,8 @@ report-detours: final
 check-cells: final
 	CHECK_DB=$(CHECK_DB) CHECK_OUT=build/checks/cells $(OPENROAD_RUN) flow/check_cells.tcl
 
-test-checks: cts
-	CHECK_TEST_DB=build/flow/cts/dme.odb $(PYTHON) -m pytest -q tests/test_checks.py
+test-checks: cts-repair
+	CHECK_TEST_DB=build/flow/cts_repair/dme.odb $(PYTHON) -m pytest -q tests/test_checks.py
 
 scan-shift: final
 	$(PYTHON) flow/scan_shift.py $(CHECK_DB) --out build/checks/scan_shift

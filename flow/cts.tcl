@@ -552,5 +552,5 @@ reorder_scan_chains 8
 detailed_placement -max_displacement {100 20}
 
 # The timer is told of every netlist edit above, which costs it the constraints' clocks, so
-# timing repair runs in a session of its own on the written tree.
+# timing repair runs in a stage of its own on the written tree.
 write_db $stage_dir/tree.odb

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_kit_lefs
-read_db $stage_dir/tree.odb
+read_db $build_dir/cts/tree.odb
 suppress_message STA 1212
 read_kit_libs {SS_eol FF_eol}
 set_kit_rc
@@ -48,6 +48,9 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+# global_connect leaves dont-touch cells alone, so the tree's cells are freed for it; the
+# global routing stage marks the tree again for its own repairs.
+unset_dont_touch $tree_objects
 global_connect
 check_supply_pins
 

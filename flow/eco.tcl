@@ -19,53 +19,68 @@ set_cmd_units -time ps -capacitance fF
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_flow_dont_use
 
-# PORT BUDGETS AT BOTH CORNERS
+# PARASITICS
+# The kit has one set of extraction rules, so both corners read the same extraction. Nets
+# that the repairs make or change are estimated from their placement. The SDC measures the
+# clock arrivals, so it is read after the extraction.
+foreach corner {SS_eol FF_eol} {
+  read_spef -corner $corner $stage_dir/routed.spef
+}
+
+# PORT BUDGETS PER CORNER
 # The sign-off command counts each port budget from the register nearest the mean clock arrival
-# at one corner, while at_mean_arrival in this two-corner session picks one register near both
-# means. Each budget is set twice instead, from the register that the sessions of
-# flow/eco_check.tcl found at SS_eol and at FF_eol, and the timer takes the worse of the two, so
-# that no port path reads better here than in the sign-off at either corner.
+# at one corner, while at_mean_arrival in this two-corner session would pick one register near
+# both means, and OpenSTA keeps one reference pin for each port and clock edge. Every budget
+# therefore counts from the register that the sign-off takes at SS_eol (as the sessions of
+# flow/eco_check.tcl found it), so setup at SS_eol reads as there. Each hold budget is moved by
+# the difference between the early FF_eol arrivals of the two corners' registers, so hold at
+# FF_eol reads as there too.
 set ::eco_references [dict create]
 foreach corner {SS_eol FF_eol} {
   set stream [open $stage_dir/reference_before_$corner.txt r]
   while {[gets $stream line] >= 0} {
     lassign $line clock pin
-    dict lappend ::eco_references $clock $pin
+    dict set ::eco_references $corner $clock $pin
   }
   close $stream
 }
+set ::eco_shifts [dict create]
+proc ::eco_port_delay {command pin edge clock clock_edge reference source network side add delay} {
+  if {$reference eq "NULL"} {
+    return [::sta::eco_$command $pin $edge $clock $clock_edge $reference $source $network $side $add $delay]
+  }
+  set name [::sta::get_name $clock]
+  set setup_pin [::get_pins [dict get $::eco_references SS_eol $name]]
+  if {![dict exists $::eco_shifts $name]} {
+    set hold_pin [::get_pins [dict get $::eco_references FF_eol $name]]
+    ::sta::worst_slack_cmd min
+    set early {}
+    foreach register [list $hold_pin $setup_pin] {
+      set arrivals [::clock_arrival::edges [lindex [$register vertices] 0] rise min]
+      lappend early [dict get $arrivals [list $name FF_eol rise]]
+    }
+    dict set ::eco_shifts $name [expr {[lindex $early 0] - [lindex $early 1]}]
+  }
+  set shift [dict get $::eco_shifts $name]
+  if {$command eq "set_output_delay_cmd"} {
+    set shift [expr {-$shift}]
+  }
+  set sides [expr {$side in {max min} ? [list $side] : {max min}}]
+  foreach part $sides {
+    set value [expr {$part eq "min" ? $delay + $shift : $delay}]
+    ::sta::eco_$command $pin $edge $clock $clock_edge $setup_pin $source $network $part $add $value
+  }
+}
 foreach command {set_input_delay_cmd set_output_delay_cmd} {
   rename ::sta::$command ::sta::eco_$command
-  proc ::sta::$command {pin edge clock clock_edge reference args} [format {
-    if {$reference eq "NULL"} {
-      return [::sta::eco_%1$s $pin $edge $clock $clock_edge $reference {*}$args]
-    }
-    foreach name [lsort -unique [dict get $::eco_references [::sta::get_name $clock]]] {
-      ::sta::eco_%1$s $pin $edge $clock $clock_edge [::get_pins $name] {*}[lreplace $args 3 3 1]
-    }
-  } $command]
+  proc ::sta::$command {args} "::eco_port_delay $command {*}\$args"
 }
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc
-
-# PARASITICS
-# The kit has one set of extraction rules, so both corners read the same extraction. Nets
-# that the repairs make or change are estimated from their placement.
-foreach corner {SS_eol FF_eol} {
-  read_spef -corner $corner $stage_dir/routed.spef
-}
 est::set_parasitics_src placement
-
-proc figures {label} {
-  set lines {}
-  foreach corner {SS_eol FF_eol} {
-    lappend lines [format "%s %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f hold_tns_ps %.1f" \
-      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-  return $lines
+foreach {clock shift} $::eco_shifts {
+  utl::info FLW 270 [format "%s hold budgets moved by %.1f ps for the FF_eol register" $clock [sta::time_sta_ui $shift]]
 }
-set report [figures estimate_before]
 
 # FIXED CELLS AND NETS
 # The clock tree is never edited after the tree stage. The reference registers of the port
@@ -82,12 +97,50 @@ while {[gets $stream line] >= 0} {
 close $stream
 set_dont_touch $tree_nets
 set_dont_touch $tree_cells
-set reference_cells {}
-foreach pin [lsort -unique [concat {*}[dict values $::eco_references]]] {
-  lappend reference_cells [get_cells -of_objects [get_pins $pin]]
+set ::clock_pins [dict create]
+foreach pin [get_pins -of_objects $tree_nets] {
+  dict set ::clock_pins [get_full_name $pin] 1
 }
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set ::clock_pins [get_full_name $source] 1
+  }
+}
+set reference_cells {}
+foreach corner {SS_eol FF_eol} {
+  foreach pin [dict values [dict get $::eco_references $corner]] {
+    lappend reference_cells [get_cells -of_objects [get_pins $pin]]
+  }
+}
+set reference_cells [lsort -unique $reference_cells]
 set_dont_touch $reference_cells
-lappend report "dont_touch clock_nets [llength $tree_nets] clock_cells [llength $tree_cells] reference_registers [llength $reference_cells]"
+
+# Estimates of this session: the clock pins are held to the clock limit, the rest to the data
+# limit, at the worse corner.
+proc figures {label} {
+  global grade_max_transition_clock grade_max_transition_data stage_dir
+  set over 0
+  set stream [open $stage_dir/slew_$label.rpt w]
+  foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
+    set limit [expr {[dict exists $::clock_pins [get_full_name $pin]] ? $grade_max_transition_clock : $grade_max_transition_data}]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      puts $stream [format "%.1f %s %s" $slew $limit [get_full_name $pin]]
+      incr over
+    }
+  }
+  close $stream
+  set lines {}
+  foreach corner {SS_eol FF_eol} {
+    lappend lines [format "%s %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f hold_tns_ps %.1f" \
+      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  lappend lines "$label pins_over_transition_limits $over"
+  return $lines
+}
+set report [list "dont_touch clock_nets [llength $tree_nets] clock_cells [llength $tree_cells] reference_registers [llength $reference_cells]"]
+lappend report {*}[figures estimate_before]
 
 # A net whose pins change or move loses its wires. A pin is known by its cell, its name and
 # its shape's box.
@@ -136,7 +189,7 @@ report_to hold_estimate.rpt report_checks -path_delay min -group_path_count 5 -s
 # Only new and resized cells move; every other cell is LOCKED and gets its own status back.
 set added 0
 set resized 0
-set swapped 0
+set swapped [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -145,7 +198,7 @@ foreach inst [$block getInsts] {
     set old [dict get $masters $name]
     set new [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_S?L$} $old {}] eq [regsub {_ASAP7_75t_S?L$} $new {}]} {
-      incr swapped
+      dict set swapped $name 1
     } else {
       incr resized
     }
@@ -169,9 +222,10 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-lappend report "cells_added $added" "cells_resized $resized" "threshold_swaps $swapped" "unchanged_cells_moved $moved"
+lappend report "cells_added $added" "cells_resized $resized" "threshold_swaps [dict size $swapped]" "unchanged_cells_moved $moved"
 
 # WIRES TO ROUTE AGAIN
+set cleared [dict create]
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -182,6 +236,7 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set cleared $name 1
     incr changed
   }
 }
@@ -195,6 +250,7 @@ while {[gets $stream line] >= 0} {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       lappend marker_nets [$net getName]
+      dict set cleared [$net getName] 1
     }
   }
 }
@@ -264,6 +320,7 @@ foreach net [$block getNets] {
   }
   if {$hit} {
     odb::dbWire_destroy $wire
+    dict set cleared [$net getName] 1
     incr edge_nets
   }
 }
@@ -275,15 +332,28 @@ close $stream
 lappend report "changed_nets $changed" "marker_nets [llength $marker_nets]" "tile_edge_pin_nets $edge_nets"
 
 # ROUTING
+# The incremental global router takes the wires of further nets; those are counted apart, with
+# how many of them touch a cell that only changed its threshold.
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 set unwired 0
+set router_cleared 0
+set on_swaps 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unwired
+    if {![dict exists $cleared [$net getName]]} {
+      incr router_cleared
+      foreach iterm [$net getITerms] {
+        if {[dict exists $swapped [[$iterm getInst] getName]]} {
+          incr on_swaps
+          break
+        }
+      }
+    }
   }
 }
-lappend report "nets_to_route $unwired"
+lappend report "nets_to_route $unwired" "nets_cleared_by_global_route $router_cleared on_threshold_swaps $on_swaps"
 
 proc write_report {report} {
   global stage_dir

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage cts
+load_stage cts_repair
 suppress_message STA 1212
 read_kit_libs {SS_eol FF_eol}
 set_kit_rc
@@ -185,6 +185,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+unset_dont_touch $tree_objects
 global_connect
 check_supply_pins
 
