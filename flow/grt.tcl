@@ -11,7 +11,12 @@ set_cmd_units -time ps -capacitance fF
 # M1 holds the cells' pins, so signals route from M2 up. Clock nets above the leaf level
 # take M5 to M7.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The clock nets above the leaves have only M6 for their horizontal runs. With M5 to M7 held
+# back by a quarter like the lower layers, the router cleared its overflow at the elbow by
+# leading 40 trunk clock nets round it at up to three times their length (run
+# grt-third-pass-detours), so the upper layers, which carry few pins, keep a tenth.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
 set_flow_dont_use
 
 set ::clock_tree_built 1
