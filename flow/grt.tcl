@@ -112,23 +112,95 @@ proc trunk_detours {ratio} {
   }
   return $detours
 }
-set detours [trunk_detours 1.3]
+# GRT_DETOUR_RATIO relaxes the stop for a trial that is to be routed despite the detours; the
+# run record then says so.
+set detour_ratio 1.3
+if {[info exists ::env(GRT_DETOUR_RATIO)] && $::env(GRT_DETOUR_RATIO) ne ""} {
+  set detour_ratio $::env(GRT_DETOUR_RATIO)
+}
+set detours [trunk_detours $detour_ratio]
 foreach detour $detours {
   lassign $detour name length span
   utl::warn FLW 122 [format "trunk clock net %s: %.1f um of global route for a %.1f um tree of its pins" $name $length $span]
 }
 if {[llength $detours]} {
-  utl::error FLW 123 "[llength $detours] trunk clock nets take detours over 1.3 times the shortest tree of their pins"
+  utl::error FLW 123 "[llength $detours] trunk clock nets take detours over $detour_ratio times the shortest tree of their pins"
+}
+
+# CLOCK SLEWS ON GLOBAL ROUTES
+# The tree's slews were repaired on placement estimates before its gates moved up and its SRAM
+# feeds and delay cells came in. On the global routes, each tree net over 40 ps at a sink gets
+# a stronger driver (a gate the next size up, a buffer a BUFx24), and a BUFx24 that still
+# misses shares its sinks with a clone beside them. The fixed trunk cells stay as placed.
+proc refresh_clock_timing {} {
+  sta::network_changed
+  estimate_parasitics -global_routing
+}
+
+proc tree_slew_violators {limit} {
+  set found {}
+  foreach port {core_clk reg_clk} {
+    foreach inst [lindex [clock_tree_nets $port] 1] {
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set output [[tree_output $inst] getNet]
+      set worst 0.0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $limit} {
+        lappend found [list $inst $output $worst]
+      }
+    }
+  }
+  return $found
+}
+
+# Cells added here are numbered apart from the tree stage's.
+set ::clock_split_count 10000
+set ::clock_delay_count 100000
+set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+estimate_parasitics -global_routing
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set violators [tree_slew_violators 40.0]
+  utl::info FLW 125 "clock slew pass $pass on global routes: [llength $violators] tree nets over 40 ps"
+  if {![llength $violators]} {
+    break
+  }
+  global_route -start_incremental
+  foreach violator $violators {
+    lassign $violator inst net worst
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$master ne [$strong_gate getName]} {
+        $inst swapMaster $strong_gate
+      }
+    } elseif {$master ne [$strong_buffer getName]} {
+      $inst swapMaster $strong_buffer
+    } else {
+      split_clock_net $inst $net 2
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_slew.rpt
+  refresh_clock_timing
+}
+foreach violator [tree_slew_violators 40.0] {
+  lassign $violator inst net worst
+  utl::warn FLW 126 [format "tree net %s still has %.1f ps at a sink on global routes" [$net getName] $worst]
 }
 
 # CLOCK BALANCE ON GLOBAL ROUTES
 # The leaves were balanced on placement estimates. One more pass on the global routes' wires
 # adds delay buffers where a leaf now comes early, and the tree is left alone from here on.
-proc refresh_clock_timing {} {
-  sta::network_changed
-  estimate_parasitics -global_routing
-}
-estimate_parasitics -global_routing
 report_to clock_skew_routed.rpt report_clock_skew -digits 1
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set leaves [leaf_arrivals]
@@ -143,7 +215,6 @@ foreach leaf $leaves {
   }
 }
 global_route -start_incremental
-set ::clock_delay_count [expr {[info exists ::clock_delay_count] ? $::clock_delay_count : 100000}]
 foreach entry $early {
   lassign $entry inst count
   insert_delay $inst [expr {min($count, 4)}] $delay_master

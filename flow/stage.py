@@ -22,13 +22,9 @@ def openroad(script):
     return ["openroad", "-no_init", "-no_splash", "-exit", script]
 
 
-# The final stage streams the database of the last ECO, the port registers' clock buffers
-# (eco_port). FINAL_FROM names an earlier stage's database instead: eco_data_vt (the threshold
-# swaps for data transitions), eco_slew_vt (the threshold swaps on the transition ECO's routed
-# database), eco_clock (the clock reroute, not streamed: it misses hold), eco_slew (the transition ECO), eco_vt (the threshold swaps on the hold ECO's database),
-# eco_hold, eco (the threshold swaps on the routing stage's database) or drt (no ECO); the
-# setting is part of the stage's key.
-FINAL_FROM = os.environ.get("FINAL_FROM") or "eco_port"
+# The final stage streams the ECO stage's database. FINAL_FROM=drt streams the routing stage's
+# instead; the setting is part of the stage's key.
+FINAL_FROM = os.environ.get("FINAL_FROM") or "eco"
 
 # STAGES
 # Each stage is keyed on the content of its inputs and on its settings, never on dates.
@@ -100,59 +96,20 @@ STAGES = {
         "outputs": ["drt/dme.odb"],
     },
     "eco": {
-        "inputs": ["build/flow/drt/dme.odb", "flow/eco.tcl", "flow/eco_apply.tcl"] + CONSTRAINTS + COMMON,
-        "command": openroad("flow/eco.tcl"),
-        "more": [openroad("flow/eco_apply.tcl")],
-        "outputs": ["eco/dme.odb", "eco/eco.spef"],
-    },
-    "eco_hold": {
-        "inputs": ["build/flow/eco/dme.odb", "build/flow/eco/eco.spef", "build/flow/drt/drc.rpt",
-                   "flow/eco_hold.tcl", "flow/eco_hold_report.tcl"] + CONSTRAINTS + COMMON,
-        "command": openroad("flow/eco_hold.tcl"),
-        "more": [openroad("flow/eco_hold_report.tcl")],
-        "outputs": ["eco_hold/dme.odb"],
-    },
-    "eco_vt": {
-        "inputs": ["build/flow/eco_hold/dme.odb", "build/flow/eco_hold/eco_hold.spef",
-                   "flow/eco_vt.tcl", "flow/eco_vt_apply.tcl"] + CONSTRAINTS + COMMON,
-        "command": openroad("flow/eco_vt.tcl"),
-        "more": [openroad("flow/eco_vt_apply.tcl")],
-        "outputs": ["eco_vt/dme.odb", "eco_vt/eco_vt.spef"],
-    },
-    "eco_slew": {
-        "inputs": ["build/flow/eco_vt/dme.odb", "build/flow/eco_vt/eco_vt.spef",
-                   "flow/eco_slew.tcl", "flow/eco_slew_report.tcl", "flow/eco_route.tcl"] + CONSTRAINTS + COMMON,
-        "command": openroad("flow/eco_slew.tcl"),
-        "more": [openroad("flow/eco_slew_report.tcl")],
-        "outputs": ["eco_slew/dme.odb", "eco_slew/eco_slew.spef"],
-    },
-    "eco_slew_vt": {
-        "inputs": ["build/flow/eco_slew/dme.odb", "build/flow/eco_slew/eco_slew.spef",
-                   "flow/eco_slew_vt.tcl", "flow/eco_slew_vt_apply.tcl"] + CONSTRAINTS + COMMON,
-        "command": openroad("flow/eco_slew_vt.tcl"),
-        "more": [openroad("flow/eco_slew_vt_apply.tcl")],
-        "outputs": ["eco_slew_vt/dme.odb", "eco_slew_vt/eco_slew_vt.spef"],
-    },
-    "eco_data_vt": {
-        "inputs": ["build/flow/eco_slew_vt/dme.odb", "build/flow/eco_slew_vt/eco_slew_vt.spef",
-                   "flow/eco_data_vt.tcl", "flow/eco_data_vt_apply.tcl"] + CONSTRAINTS + COMMON,
-        "command": openroad("flow/eco_data_vt.tcl"),
-        "more": [openroad("flow/eco_data_vt_apply.tcl")],
-        "outputs": ["eco_data_vt/dme.odb", "eco_data_vt/eco_data_vt.spef"],
-    },
-    "eco_clock": {
-        "inputs": ["build/flow/eco_data_vt/dme.odb", "build/flow/eco_data_vt/eco_data_vt.spef",
-                   "flow/eco_clock.tcl", "flow/eco_clock_report.tcl", "flow/eco_route.tcl"] + CONSTRAINTS + COMMON,
-        "command": openroad("flow/eco_clock.tcl"),
-        "more": [openroad("flow/eco_clock_report.tcl")],
-        "outputs": ["eco_clock/dme.odb", "eco_clock/eco_clock.spef"],
-    },
-    "eco_port": {
-        "inputs": ["build/flow/eco_data_vt/dme.odb", "build/flow/eco_data_vt/eco_data_vt.spef",
-                   "flow/eco_port.tcl", "flow/eco_port_report.tcl", "flow/eco_route.tcl"] + CONSTRAINTS + COMMON,
-        "command": openroad("flow/eco_port.tcl"),
-        "more": [openroad("flow/eco_port_report.tcl")],
-        "outputs": ["eco_port/dme.odb", "eco_port/eco_port.spef"],
+        "inputs": ["build/flow/drt/dme.odb", "build/flow/drt/drc.rpt", "flow/eco.tcl", "flow/eco_check.tcl",
+                   "flow/extract.tcl"] + CONSTRAINTS + COMMON,
+        "command": ["env", "SIGNOFF_CORNER=SS", "DATABASE=build/flow/drt/dme.odb",
+                    "SPEF=build/flow/eco/routed.spef"] + openroad("flow/extract.tcl"),
+        "more": [
+            ["env", "SIGNOFF_CORNER=SS_eol", "ECO_CHECK=before"] + openroad("flow/eco_check.tcl"),
+            ["env", "SIGNOFF_CORNER=FF_eol", "ECO_CHECK=before"] + openroad("flow/eco_check.tcl"),
+            openroad("flow/eco.tcl"),
+            ["env", "SIGNOFF_CORNER=SS", "DATABASE=build/flow/eco/dme.odb",
+             "SPEF=build/flow/eco/dme.spef"] + openroad("flow/extract.tcl"),
+            ["env", "SIGNOFF_CORNER=SS_eol", "ECO_CHECK=after"] + openroad("flow/eco_check.tcl"),
+            ["env", "SIGNOFF_CORNER=FF_eol", "ECO_CHECK=after"] + openroad("flow/eco_check.tcl"),
+        ],
+        "outputs": ["eco/dme.odb", "eco/dme.spef"],
     },
     "final": {
         "inputs": [f"build/flow/{FINAL_FROM}/dme.odb", "flow/final.tcl", "flow/gds.py", "flow/power_sources.py",
@@ -217,16 +174,9 @@ STAGE_SETTINGS = {
     "place": ["FLOW_THREADS", "SIGNOFF_CORNER", "PLACE_TIMING_DRIVEN"],
     "cts": ["FLOW_THREADS"],
     "cts_repair": ["FLOW_THREADS"],
-    "grt": ["FLOW_THREADS"],
+    "grt": ["FLOW_THREADS", "GRT_DETOUR_RATIO"],
     "drt": ["FLOW_THREADS"],
     "eco": ["FLOW_THREADS"],
-    "eco_hold": ["FLOW_THREADS"],
-    "eco_vt": ["FLOW_THREADS"],
-    "eco_slew": ["FLOW_THREADS"],
-    "eco_slew_vt": ["FLOW_THREADS"],
-    "eco_data_vt": ["FLOW_THREADS"],
-    "eco_clock": ["FLOW_THREADS"],
-    "eco_port": ["FLOW_THREADS"],
     "final": ["FLOW_THREADS", "FINAL_FROM"],
 }
 
