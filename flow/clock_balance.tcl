@@ -13,12 +13,13 @@ proc clock_input {inst} {
   return "NULL"
 }
 
-# Flip-flop and SRAM clock pins count; clock gates and buffers do not.
+# Flip-flop clock pins count. The SRAMs' feeds are chosen to arrive no later than the
+# flip-flops, since their inputs need hold, and are left out of the balance.
 proc flip_flop_clock {iterm} {
   set master [[$iterm getInst] getMaster]
   set pin [[$iterm getMTerm] getName]
   if {[$master isBlock]} {
-    return [expr {$pin eq "clk"}]
+    return 0
   }
   return [expr {[string match SDFH* [$master getName]] && $pin eq "CLK"}]
 }

@@ -4,10 +4,16 @@
 # keep their level in the tree. A net with too few sinks gets a stronger driver instead.
 
 # The timer keeps its clock network from before edits made through the database, so new
-# buffers would show no arrival until it is told that the netlist changed.
+# buffers would show no arrival until it is told that the netlist changed. That also drops the
+# constraints' clocks, derates and driving cells, so the SDC is read again each time.
+set ::clock_parasitics placement
 proc refresh_clock_timing {} {
   sta::network_changed
-  estimate_parasitics -placement
+  uplevel #0 [list read_constraints $::root_dir/constraints/func.sdc]
+  estimate_parasitics -$::clock_parasitics
+  if {![llength [all_clocks]]} {
+    utl::error FLW 127 "the timer has no clock after the netlist edits"
+  }
 }
 
 proc clock_net_slews {limit} {
@@ -213,4 +219,52 @@ proc repeat_long_clock_wires {max_length} {
     $iterm connect $feed
   }
   utl::info FLW 90 "[llength $far] clock sinks beyond $max_length um from their driver, $added repeaters added"
+}
+
+# TREE SLEWS
+# After the gates moved up and the feeds and delay cells came in, each tree net over the limit
+# at a sink gets a stronger driver (a gate the next size up, a buffer a BUFx24), and a BUFx24
+# that still misses shares its sinks with a clone. The fixed trunk cells stay as placed.
+proc tree_slew_violators {limit} {
+  set found {}
+  foreach port {core_clk reg_clk} {
+    foreach inst [lindex [clock_tree_nets $port] 1] {
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set output [[tree_output $inst] getNet]
+      set worst 0.0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $limit} {
+        lappend found [list $inst $output $worst]
+      }
+    }
+  }
+  return $found
+}
+
+proc strengthen_tree_nets {violators} {
+  set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  foreach violator $violators {
+    lassign $violator inst net worst
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$master ne [$strong_gate getName]} {
+        $inst swapMaster $strong_gate
+      }
+    } elseif {$master ne [$strong_buffer getName]} {
+      $inst swapMaster $strong_buffer
+    } else {
+      split_clock_net $inst $net 2
+    }
+  }
 }

@@ -486,7 +486,8 @@ foreach net [ungated_clock_nets core_clk] {
   foreach iterm [$net getITerms] {
     lappend points [um_point [pin_center $iterm]]
   }
-  lappend candidates [list $net $points [get_property $pin arrival_max_rise]]
+  lassign [um_point [pin_center $driver]] driver_x driver_y
+  lappend candidates [list $net $points [get_property $pin arrival_max_rise] [region_of $driver_x $driver_y]]
 }
 set index 0
 foreach iterm $macro_clock_pins {
@@ -499,8 +500,12 @@ foreach iterm $macro_clock_pins {
   }
   set best ""
   set best_score 0
+  set region [region_of $buffer_x $pin_y]
   foreach candidate $candidates {
-    lassign $candidate net points arrival
+    lassign $candidate net points arrival candidate_region
+    if {$candidate_region ne $region} {
+      continue
+    }
     set nearest [lindex $points 0]
     foreach point $points {
       if {abs([lindex $point 0] - $buffer_x) + abs([lindex $point 1] - $pin_y) <
@@ -510,8 +515,9 @@ foreach iterm $macro_clock_pins {
     }
     set distance [expr {abs([lindex $nearest 0] - $buffer_x) + abs([lindex $nearest 1] - $pin_y)}]
     set repeaters [expr {max(0, int(ceil($distance / $reach)) - 1)}]
-    set lateness [expr {$arrival + ($repeaters + 1) * $leaf_delay - $target}]
-    set score [expr {$lateness > 0 ? 3 * $lateness : -$lateness}]
+    # A feed stage at SS_eol takes 36 to 49 ps (review DR-28), so each is costed at 45 ps.
+    set lateness [expr {$arrival + $leaf_delay + $repeaters * 45.0 - $target}]
+    set score [expr {($lateness > 0 ? 1000.0 + $lateness : -$lateness) + 0.3 * $distance}]
     if {$best eq "" || $score < $best_score} {
       set best [list $net $nearest $distance $repeaters $arrival]
       set best_score $score
@@ -544,6 +550,18 @@ detailed_placement -max_displacement {200 40}
 # Leaves come within 10 ps of the 90th percentile of the leaf means, in steps of one BUFx2
 # (22 ps at SS_eol), in at most five passes.
 balance_clock_latency 0.9 10 22 5
+
+# The slews once more, last, over every tree net but the fixed trunk.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set violators [tree_slew_violators 40.0]
+  utl::info FLW 128 "tree slew pass $pass: [llength $violators] tree nets over 40 ps"
+  if {![llength $violators]} {
+    break
+  }
+  strengthen_tree_nets $violators
+  detailed_placement -max_displacement {100 20}
+  refresh_clock_timing
+}
 check_clock_net_rule
 
 # SCAN CHAINS

@@ -132,42 +132,11 @@ if {[llength $detours]} {
 # feeds and delay cells came in. On the global routes, each tree net over 40 ps at a sink gets
 # a stronger driver (a gate the next size up, a buffer a BUFx24), and a BUFx24 that still
 # misses shares its sinks with a clone beside them. The fixed trunk cells stay as placed.
-proc refresh_clock_timing {} {
-  sta::network_changed
-  estimate_parasitics -global_routing
-}
-
-proc tree_slew_violators {limit} {
-  set found {}
-  foreach port {core_clk reg_clk} {
-    foreach inst [lindex [clock_tree_nets $port] 1] {
-      if {[$inst getPlacementStatus] eq "FIRM"} {
-        continue
-      }
-      set output [[tree_output $inst] getNet]
-      set worst 0.0
-      foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
-        if {$slew ne "" && $slew > $worst} {
-          set worst $slew
-        }
-      }
-      if {$worst > $limit} {
-        lappend found [list $inst $output $worst]
-      }
-    }
-  }
-  return $found
-}
+set ::clock_parasitics global_routing
 
 # Cells added here are numbered apart from the tree stage's.
 set ::clock_split_count 10000
 set ::clock_delay_count 100000
-set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 estimate_parasitics -global_routing
 for {set pass 1} {$pass <= 3} {incr pass} {
   set violators [tree_slew_violators 40.0]
@@ -176,19 +145,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
   global_route -start_incremental
-  foreach violator $violators {
-    lassign $violator inst net worst
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      if {$master ne [$strong_gate getName]} {
-        $inst swapMaster $strong_gate
-      }
-    } elseif {$master ne [$strong_buffer getName]} {
-      $inst swapMaster $strong_buffer
-    } else {
-      split_clock_net $inst $net 2
-    }
-  }
+  strengthen_tree_nets $violators
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_slew.rpt
   refresh_clock_timing
@@ -247,6 +204,7 @@ set_dont_touch $tree_objects
 # Each repair is followed by legalization and an incremental reroute of the nets it touched.
 # Detailed routing loads nets more than their global routes, so transitions keep a fifth of
 # their limit in hand.
+estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
