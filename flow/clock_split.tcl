@@ -5,11 +5,27 @@
 
 # The timer keeps its clock network from before edits made through the database, so new
 # buffers would show no arrival until it is told that the netlist changed. That also drops the
-# constraints' clocks, derates and driving cells, so the SDC is read again each time.
+# constraints' clocks, derates and driving cells, so the part of the functional SDC before its
+# port budgets is read again each time. The port budgets themselves cannot be read twice in
+# one session (a reference pin's input delay cannot be replaced) and the tree needs none.
 set ::clock_parasitics placement
 proc refresh_clock_timing {} {
+  set clock_part $::stage_dir/func_clocks.sdc
+  if {![file exists $clock_part]} {
+    set stream [open $::root_dir/constraints/func.sdc r]
+    set text [read $stream]
+    close $stream
+    set cut [string first "# PORT BUDGETS" $text]
+    if {$cut < 0} {
+      utl::error FLW 129 "constraints/func.sdc has no PORT BUDGETS section to cut at"
+    }
+    set text [string map [list {[file dirname [info script]]} $::root_dir/constraints] [string range $text 0 $cut-1]]
+    set stream [open $clock_part w]
+    puts $stream $text
+    close $stream
+  }
   sta::network_changed
-  uplevel #0 [list read_constraints $::root_dir/constraints/func.sdc]
+  uplevel #0 [list read_constraints $clock_part]
   estimate_parasitics -$::clock_parasitics
   if {![llength [all_clocks]]} {
     utl::error FLW 127 "the timer has no clock after the netlist edits"

@@ -127,60 +127,20 @@ if {[llength $detours]} {
   utl::error FLW 123 "[llength $detours] trunk clock nets take detours over $detour_ratio times the shortest tree of their pins"
 }
 
-# CLOCK SLEWS ON GLOBAL ROUTES
-# The tree's slews were repaired on placement estimates before its gates moved up and its SRAM
-# feeds and delay cells came in. On the global routes, each tree net over 40 ps at a sink gets
-# a stronger driver (a gate the next size up, a buffer a BUFx24), and a BUFx24 that still
-# misses shares its sinks with a clone beside them. The fixed trunk cells stay as placed.
-set ::clock_parasitics global_routing
-
-# Cells added here are numbered apart from the tree stage's.
-set ::clock_split_count 10000
-set ::clock_delay_count 100000
+# THE TREE ON GLOBAL ROUTES
+# The tree was balanced and repaired on placement estimates. Editing it here would need the
+# timer told of the edits, which drops the port budgets that the repairs below need (they
+# cannot be read twice in one session), so the tree is only measured on the global routes.
 estimate_parasitics -global_routing
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set violators [tree_slew_violators 40.0]
-  utl::info FLW 125 "clock slew pass $pass on global routes: [llength $violators] tree nets over 40 ps"
-  if {![llength $violators]} {
-    break
-  }
-  global_route -start_incremental
-  strengthen_tree_nets $violators
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $stage_dir/congestion_slew.rpt
-  refresh_clock_timing
-}
-foreach violator [tree_slew_violators 40.0] {
-  lassign $violator inst net worst
-  utl::warn FLW 126 [format "tree net %s still has %.1f ps at a sink on global routes" [$net getName] $worst]
-}
-
-# CLOCK BALANCE ON GLOBAL ROUTES
-# The leaves were balanced on placement estimates. One more pass on the global routes' wires
-# adds delay buffers where a leaf now comes early, and the tree is left alone from here on.
 report_to clock_skew_routed.rpt report_clock_skew -digits 1
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set leaves [leaf_arrivals]
-set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
-set target [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
-set step 22.0
-set early {}
-foreach leaf $leaves {
-  lassign $leaf inst mean count
-  if {$mean < $target - 10.0} {
-    lappend early [list $inst [expr {max(1, int(round(($target - $mean) / $step - 0.2)))}]]
-  }
+set violators [tree_slew_violators 40.0]
+foreach violator $violators {
+  lassign $violator inst net worst
+  utl::warn FLW 126 [format "tree net %s has %.1f ps at a sink on global routes" [$net getName] $worst]
 }
-global_route -start_incremental
-foreach entry $early {
-  lassign $entry inst count
-  insert_delay $inst [expr {min($count, 4)}] $delay_master
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_clock.rpt
-utl::info FLW 124 [format "%d early leaves given delay on global routes, target %.1f ps from %.1f" \
-  [llength $early] $target [lindex $means 0]]
-estimate_parasitics -global_routing
+set means [lsort -real [lmap leaf [leaf_arrivals] {lindex $leaf 1}]]
+utl::info FLW 124 [format "%d tree nets over 40 ps at a sink; leaf means %.1f to %.1f ps, 90th percentile %.1f ps" \
+  [llength $violators] [lindex $means 0] [lindex $means end] [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]]
 check_clock_net_rule
 report_to timing_before.rpt report_worst_slack -max -digits 1
 
@@ -204,7 +164,6 @@ set_dont_touch $tree_objects
 # Each repair is followed by legalization and an incremental reroute of the nets it touched.
 # Detailed routing loads nets more than their global routes, so transitions keep a fifth of
 # their limit in hand.
-estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
