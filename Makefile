@@ -3,10 +3,10 @@ STAGE := $(PYTHON) flow/stage.py
 # Placement and routing repeat exactly only at a fixed thread count.
 export FLOW_THREADS ?= 8
 
-.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts cts-repair grt route eco eco-hold eco-vt eco-slew eco-slew-vt eco-data-vt eco-clock eco-port final views \
+.PHONY: grade synth check-derates floorplan scan pdn ir-floorplan place cts cts-repair grt route eco final views \
 	views-spef views-lef views-netlist views-sdc views-liberty \
 	check-clocks check-clocks-cts report-timing check-cells test-checks scan-shift scan-shift-broken four-state-gate \
-	four-state-gate-unreset eco-apply-broken eco-vt-broken report-detours signoff-full signoff \
+	four-state-gate-unreset eco-check-broken report-detours signoff-full signoff \
 	test-model sram-models four-state signoff-function signoff-early check-floorplan ci
 
 # PHYSICAL FLOW
@@ -49,59 +49,18 @@ DRT_THREADS ?= 12
 route: grt
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) drt
 
-# Setup repair by threshold swaps on the routed database's extracted wires; the wires stay.
+# Transition, setup and hold repair on the routed database at SS_eol and FF_eol, with the clock
+# tree fixed; only the changed nets are routed again. With ECO_TRIAL=1 the repair session stops
+# before detailed routing and writes build/flow/eco/trial.odb and eco.rpt; the stage then fails,
+# since it has no routed database.
 eco: route
 	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco
 
-# Transition, setup and hold repair on the routed database; only the nets whose pins changed
-# (and every net on a scan pin) are routed again.
-eco-hold: eco
-	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_hold
-
-# Threshold swaps for setup on the hold ECO's routed database; the wires stay.
-eco-vt: eco-hold
-	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_vt
-
-# Repeaters along the routed wires of the nets over their transition limits; only the changed
-# nets (and every net on a scan pin) are routed again.
-eco-slew: eco-vt
-	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_slew
-
-# Threshold swaps on the transition ECO's database: its clock repeaters ahead of registers near
-# a hold miss, and setup; the wires stay.
-eco-slew-vt: eco-slew
-	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_slew_vt
-
-# Threshold swaps on the drivers of data pins over the transition limit; the wires stay.
-eco-data-vt: eco-slew-vt
-	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_data_vt
-
-# Clock nets above the leaves that the routing stage led far round are routed again along new
-# guides, with delay buffers at their drivers for the delay that the detours gave. Not yet in the
-# streamed chain: so far only run as a trial (ECO_CLOCK_TRIAL=1 make eco-clock stops after the
-# guides, see flow/eco_clock.tcl).
-eco-clock: eco-data-vt
-	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_clock
-
-# Clock buffers for the port registers clocked too early and a stronger driver for a data pin
-# over the transition limit behind an SLVT driver; only the changed nets (and every net on a
-# scan pin) are routed again.
-eco-port: eco-data-vt
-	FLOW_THREADS=$(DRT_THREADS) $(STAGE) eco_port
-
-# FINAL_FROM=eco_data_vt, eco_slew_vt, eco_clock, eco_slew, eco_vt, eco_hold, eco or drt streams another
-# stage's database (see flow/stage.py).
-FINAL_FROM ?= eco_port
+# FINAL_FROM=drt streams the routing stage's database instead of the ECO's (see flow/stage.py).
+FINAL_FROM ?= eco
 export FINAL_FROM
 FINAL_AFTER_drt := route
 FINAL_AFTER_eco := eco
-FINAL_AFTER_eco_hold := eco-hold
-FINAL_AFTER_eco_vt := eco-vt
-FINAL_AFTER_eco_slew := eco-slew
-FINAL_AFTER_eco_slew_vt := eco-slew-vt
-FINAL_AFTER_eco_clock := eco-clock
-FINAL_AFTER_eco_port := eco-port
-FINAL_AFTER_eco_data_vt := eco-data-vt
 ifeq ($(FINAL_AFTER_$(FINAL_FROM)),)
 $(error FINAL_FROM=$(FINAL_FROM) names no stage with a database to stream)
 endif
@@ -175,29 +134,32 @@ four-state-gate-unreset: four-state-gate
 	! $(PYTHON) flow/four_state_gate.py --netlist build/checks/four_state_unreset/dme.v --out build/checks/four_state_unreset > build/checks/four_state_unreset/log
 	grep -q "reg_ack x" build/checks/four_state_unreset/log
 
-# The ECO stage's swap check refuses a swap that changes a cell's outline.
-eco-apply-broken: route
-	mkdir -p build/checks/eco_broken
-	ECO_DB=build/flow/drt/dme.odb ECO_SWAPS=build/checks/eco_broken/swaps.txt \
-	  $(OPENROAD_RUN) tests/cases/eco_swap_outline/outline_swap.tcl
-	! STAGE_DIR=build/checks/eco_broken ECO_SWAPS=build/checks/eco_broken/swaps.txt \
-	  $(OPENROAD_RUN) flow/eco_apply.tcl > build/checks/eco_broken/log 2>&1
-	grep -q "FLW-0135" build/checks/eco_broken/log
-	test ! -e build/checks/eco_broken/dme.odb
-
-# The threshold-swap stage on the hold ECO's database refuses the same swap.
-eco-vt-broken: eco-hold
-	mkdir -p build/checks/eco_vt_broken
-	rm -f build/checks/eco_vt_broken/dme.odb
-	ECO_DB=build/flow/eco_hold/dme.odb ECO_SWAPS=build/checks/eco_vt_broken/swaps.txt \
-	  $(OPENROAD_RUN) tests/cases/eco_swap_outline/outline_swap.tcl
-	! STAGE_DIR=build/checks/eco_vt_broken $(OPENROAD_RUN) flow/eco_vt_apply.tcl \
-	  > build/checks/eco_vt_broken/log 2>&1
-	grep -q "FLW-0174" build/checks/eco_vt_broken/log
-	test ! -e build/checks/eco_vt_broken/dme.odb
+# The ECO stage's limits, on a copy of its database spoiled by tests/cases/eco_limits: a setup path
+# on heavy wires, a register clocked late, a net without wires, a clock-tree cell on its threshold
+# twin and a router marker stop the check at SS_eol; at FF_eol the late clock and the missing
+# marker report stop it. An unknown kind of check stops it before anything is read.
+ECO_BROKEN := build/checks/eco_broken
+eco-check-broken: eco
+	rm -rf $(ECO_BROKEN)
+	mkdir -p $(ECO_BROKEN)
+	! STAGE_DIR=$(ECO_BROKEN) SIGNOFF_CORNER=SS_eol ECO_CHECK=during $(OPENROAD_RUN) flow/eco_check.tcl \
+	  > $(ECO_BROKEN)/kind.log 2>&1
+	grep -q "FLW-0260" $(ECO_BROKEN)/kind.log
+	cp build/flow/eco/clock_tree.txt $(ECO_BROKEN)/
+	STAGE_DIR=$(ECO_BROKEN) ECO_GOOD=build/flow/eco $(OPENROAD_RUN) tests/cases/eco_limits/degrade.tcl
+	$(PYTHON) tests/cases/eco_limits/heavy_nets.py build/flow/eco/dme.spef $(ECO_BROKEN)/heavy_nets.txt \
+	  $(ECO_BROKEN)/dme.spef
+	cp tests/cases/eco_limits/marker.rpt $(ECO_BROKEN)/drc.rpt
+	! STAGE_DIR=$(ECO_BROKEN) SIGNOFF_CORNER=SS_eol ECO_CHECK=after $(OPENROAD_RUN) flow/eco_check.tcl \
+	  > $(ECO_BROKEN)/SS_eol.log 2>&1
+	for id in 262 264 265 266 268 267; do grep -q "FLW-0$$id" $(ECO_BROKEN)/SS_eol.log || exit 1; done
+	rm $(ECO_BROKEN)/drc.rpt
+	! STAGE_DIR=$(ECO_BROKEN) SIGNOFF_CORNER=FF_eol ECO_CHECK=after $(OPENROAD_RUN) flow/eco_check.tcl \
+	  > $(ECO_BROKEN)/FF_eol.log 2>&1
+	for id in 263 266 267; do grep -q "FLW-0$$id" $(ECO_BROKEN)/FF_eol.log || exit 1; done
 
 OWN_CHECKS := check-derates check-clocks report-timing check-cells report-detours scan-shift scan-shift-broken \
-	four-state-gate four-state-gate-unreset eco-apply-broken eco-vt-broken
+	four-state-gate four-state-gate-unreset eco-check-broken
 
 # FULL SIGN-OFF
 # Rebuilds everything from the checkout to GDS and the views, runs the sign-off command in

@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set started [clock seconds]
+file delete $stage_dir/drc.rpt
 
 # ROUTED DATABASE
-# ECO_DB names another routed database, for a trial; the routing stage's marker report is read
-# from beside it.
+# ECO_DB names another routed database, for a trial run by hand (flow/eco_check.tcl reads it
+# too); the routing stage's marker report is read from beside it.
 set from_db $build_dir/drt/dme.odb
 if {[info exists ::env(ECO_DB)]} {
   set from_db $::env(ECO_DB)
@@ -83,8 +84,9 @@ foreach {clock shift} $::eco_shifts {
 }
 
 # FIXED CELLS AND NETS
-# The clock tree is never edited after the tree stage. The reference registers of the port
-# budgets keep their masters too.
+# The clock tree is never edited after the tree stage. Its clock gates stay free, since their
+# enables are data pins that the repairs must be able to buffer; the dont-use list keeps their
+# masters, and the check after routing compares the whole tree with the routing stage's.
 set tree_nets {}
 set tree_cells {}
 set stream [open $stage_dir/clock_tree.txt r]
@@ -106,14 +108,6 @@ foreach clock [all_clocks] {
     dict set ::clock_pins [get_full_name $source] 1
   }
 }
-set reference_cells {}
-foreach corner {SS_eol FF_eol} {
-  foreach pin [dict values [dict get $::eco_references $corner]] {
-    lappend reference_cells [get_cells -of_objects [get_pins $pin]]
-  }
-}
-set reference_cells [lsort -unique $reference_cells]
-set_dont_touch $reference_cells
 
 # Estimates of this session: the clock pins are held to the clock limit, the rest to the data
 # limit, at the worse corner.
@@ -139,7 +133,7 @@ proc figures {label} {
   lappend lines "$label pins_over_transition_limits $over"
   return $lines
 }
-set report [list "dont_touch clock_nets [llength $tree_nets] clock_cells [llength $tree_cells] reference_registers [llength $reference_cells]"]
+set report [list "dont_touch clock_nets [llength $tree_nets] clock_cells [llength $tree_cells]"]
 lappend report {*}[figures estimate_before]
 
 # A net whose pins change or move loses its wires. A pin is known by its cell, its name and

@@ -47,6 +47,7 @@ proc clock_tree {} {
   set pins {}
   set nets {}
   set cells {}
+  set gates {}
   set queue {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -72,15 +73,19 @@ proc clock_tree {} {
       set master [get_lib_cells -of_objects $cell]
       set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
       set passes [expr {[get_property $master is_buffer] || [get_property $master is_inverter]}]
-      if {!$passes && [get_property $pin is_clock]} {
+      if {$passes} {
+        lappend cells $cell
+      } elseif {[get_property $pin is_clock]} {
         foreach output $outputs {
           if {[sta::is_clock $output]} {
             set passes 1
           }
         }
+        if {$passes} {
+          lappend gates $cell
+        }
       }
       if {$passes} {
-        lappend cells $cell
         foreach output $outputs {
           lappend pins $output
           lappend queue [get_nets -quiet -of_objects $output]
@@ -88,7 +93,7 @@ proc clock_tree {} {
       }
     }
   }
-  return [list $pins $nets $cells]
+  return [list $pins $nets $cells $gates]
 }
 
 proc worst_slew {pin} {
@@ -99,7 +104,7 @@ proc worst_slew {pin} {
   return $slew
 }
 
-lassign [clock_tree] tree_pins tree_nets tree_cells
+lassign [clock_tree] tree_pins tree_nets tree_cells tree_gates
 set clock_pins [dict create]
 foreach pin $tree_pins {
   dict set clock_pins [get_full_name $pin] 1
@@ -108,9 +113,11 @@ set tree_now {}
 foreach net $tree_nets {
   lappend tree_now [list net [get_full_name $net]]
 }
-foreach cell $tree_cells {
-  set inst [sta::sta_to_db_inst $cell]
-  lappend tree_now [list cell [get_full_name $cell] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+foreach kind {cell gate} cells [list $tree_cells $tree_gates] {
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    lappend tree_now [list $kind [get_full_name $cell] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
 }
 set tree_now [lsort -unique $tree_now]
 set over {}
@@ -145,8 +152,8 @@ puts $stream $figures
 close $stream
 utl::info FLW 261 $figures
 
-# The ECO session holds the tree and every cell on it fixed, so the tree that this session walks
-# must be the one that it walked on the routing stage's database.
+# The ECO leaves the clock tree as it is, so the tree walked after it must be the one walked on
+# the routing stage's database, cell for cell and net for net.
 if {$check eq "before"} {
   set stream [open $stage_dir/clock_tree.txt w]
   puts $stream [join $tree_now \n]
@@ -206,19 +213,22 @@ if {$markers != 0} {
 }
 
 set stream [open $stage_dir/clock_tree.txt r]
-set tree_before [lsort -unique [split [string trim [read $stream]] \n]]
-close $stream
-set tree_changes 0
-foreach entry $tree_before {
-  if {$entry ni $tree_now} {
-    incr tree_changes
-    set first $entry
-  }
+set tree_before [dict create]
+foreach entry [split [string trim [read $stream]] \n] {
+  dict set tree_before $entry 1
 }
+close $stream
+set tree_after [dict create]
 foreach entry $tree_now {
-  if {$entry ni $tree_before} {
-    incr tree_changes
-    set first $entry
+  dict set tree_after $entry 1
+}
+set tree_changes 0
+foreach {one other} [list $tree_before $tree_after $tree_after $tree_before] {
+  foreach entry [dict keys $one] {
+    if {![dict exists $other $entry]} {
+      incr tree_changes
+      set first $entry
+    }
   }
 }
 if {$tree_changes} {
