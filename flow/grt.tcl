@@ -65,7 +65,7 @@ proc spanning_length {points} {
   return $total
 }
 
-proc trunk_detours {ratio} {
+proc trunk_detours {} {
   global stage_dir
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -102,7 +102,7 @@ proc trunk_detours {ratio} {
     incr read
     set length [lindex [split [string trim $line]] 2]
     set span [dict get $spans $name]
-    if {$length > $ratio * $span + 4.0} {
+    if {$length > 1.3 * $span + 4.0} {
       lappend detours [list $name $length $span]
     }
   }
@@ -118,13 +118,16 @@ set detour_ratio 1.3
 if {[info exists ::env(GRT_DETOUR_RATIO)] && $::env(GRT_DETOUR_RATIO) ne ""} {
   set detour_ratio $::env(GRT_DETOUR_RATIO)
 }
-set detours [trunk_detours $detour_ratio]
-foreach detour $detours {
+set stopping 0
+foreach detour [trunk_detours] {
   lassign $detour name length span
   utl::warn FLW 122 [format "trunk clock net %s: %.1f um of global route for a %.1f um tree of its pins" $name $length $span]
+  if {$length > $detour_ratio * $span + 4.0} {
+    incr stopping
+  }
 }
-if {[llength $detours]} {
-  utl::error FLW 123 "[llength $detours] trunk clock nets take detours over $detour_ratio times the shortest tree of their pins"
+if {$stopping} {
+  utl::error FLW 123 "$stopping trunk clock nets take detours over $detour_ratio times the shortest tree of their pins"
 }
 
 # THE TREE ON GLOBAL ROUTES
