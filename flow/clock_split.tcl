@@ -4,17 +4,38 @@
 # keep their level in the tree. A net with too few sinks gets a stronger driver instead.
 
 # The timer keeps its clock network from before edits made through the database, so new
-# buffers would show no arrival until it is told that the netlist changed.
+# buffers would show no arrival until it is told that the netlist changed. That also drops the
+# constraints' clocks, derates and driving cells, so the part of the functional SDC before its
+# port budgets is read again each time. The port budgets themselves cannot be read twice in
+# one session (a reference pin's input delay cannot be replaced) and the tree needs none.
+set ::clock_parasitics placement
 proc refresh_clock_timing {} {
+  set clock_part $::stage_dir/func_clocks.sdc
+  if {![file exists $clock_part]} {
+    set stream [open $::root_dir/constraints/func.sdc r]
+    set text [read $stream]
+    close $stream
+    set cut [string first "# PORT BUDGETS" $text]
+    if {$cut < 0} {
+      utl::error FLW 129 "constraints/func.sdc has no PORT BUDGETS section to cut at"
+    }
+    set text [string map [list {[file dirname [info script]]} $::root_dir/constraints] [string range $text 0 $cut-1]]
+    set stream [open $clock_part w]
+    puts $stream $text
+    close $stream
+  }
   sta::network_changed
-  estimate_parasitics -placement
+  uplevel #0 [list read_constraints $clock_part]
+  estimate_parasitics -$::clock_parasitics
+  if {![llength [all_clocks]]} {
+    utl::error FLW 127 "the timer has no clock after the netlist edits"
+  }
 }
 
 proc clock_net_slews {limit} {
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_* $name] && ![string match *clkbuf* $name]} {
+  foreach inst [concat [lindex [clock_tree_nets core_clk] 1] [lindex [clock_tree_nets reg_clk] 1]] {
+    if {[string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
       continue
     }
     set output [$inst findITerm Y]
@@ -164,6 +185,9 @@ proc repeat_long_clock_wires {max_length} {
       continue
     }
     set driver_inst [$driver getInst]
+    if {[$driver_inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
     if {[$net getSigType] ne "CLOCK" && ![string match ICG* [[$driver_inst getMaster] getName]] &&
         ![string match clkbuf* [$driver_inst getName]] && ![string match delaybuf* [$driver_inst getName]]} {
       continue
@@ -211,4 +235,52 @@ proc repeat_long_clock_wires {max_length} {
     $iterm connect $feed
   }
   utl::info FLW 90 "[llength $far] clock sinks beyond $max_length um from their driver, $added repeaters added"
+}
+
+# TREE SLEWS
+# After the gates moved up and the feeds and delay cells came in, each tree net over the limit
+# at a sink gets a stronger driver (a gate the next size up, a buffer a BUFx24), and a BUFx24
+# that still misses shares its sinks with a clone. The fixed trunk cells stay as placed.
+proc tree_slew_violators {limit} {
+  set found {}
+  foreach port {core_clk reg_clk} {
+    foreach inst [lindex [clock_tree_nets $port] 1] {
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set output [[tree_output $inst] getNet]
+      set worst 0.0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $limit} {
+        lappend found [list $inst $output $worst]
+      }
+    }
+  }
+  return $found
+}
+
+proc strengthen_tree_nets {violators} {
+  set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  foreach violator $violators {
+    lassign $violator inst net worst
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$master ne [$strong_gate getName]} {
+        $inst swapMaster $strong_gate
+      }
+    } elseif {$master ne [$strong_buffer getName]} {
+      $inst swapMaster $strong_buffer
+    } else {
+      split_clock_net $inst $net 2
+    }
+  }
 }

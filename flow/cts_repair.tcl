@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_kit_lefs
-read_db $stage_dir/tree.odb
+read_db $build_dir/cts/tree.odb
 suppress_message STA 1212
 read_kit_libs {SS_eol FF_eol}
 set_kit_rc
@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set_cmd_units -time ps -capacitance fF
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+set_flow_dont_use
 
 # Port budgets count from the mean clock arrival once the clocks propagate.
 set ::clock_tree_built 1
@@ -18,6 +18,24 @@ estimate_parasitics -placement
 
 report_to clock_skew_before.rpt report_clock_skew -digits 1
 report_to timing_before.rpt report_worst_slack -max -digits 1
+
+# The tree is finished: repairs leave its cells and nets alone.
+source $flow_dir/clock_tree.tcl
+set tree_objects {}
+foreach port {core_clk reg_clk} {
+  lassign [clock_tree_nets $port] nets cells
+  foreach net $nets {
+    lappend tree_objects [get_nets [$net getName]]
+  }
+  # Clock gates stay free, since their enables are data pins that repair may buffer.
+  foreach inst $cells {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_objects [get_cells [$inst getName]]
+    }
+  }
+}
+set_dont_touch $tree_objects
+check_clock_net_rule
 
 # TIMING REPAIR
 # The SRAMs' inputs need about 50 ps of hold at the fast corner; the margin keeps the
@@ -30,6 +48,9 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+# global_connect leaves dont-touch cells alone, so the tree's cells are freed for it; the
+# global routing stage marks the tree again for its own repairs.
+unset_dont_touch $tree_objects
 global_connect
 check_supply_pins
 
@@ -51,13 +72,11 @@ foreach corner {SS_eol FF_eol} {
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
 }
-set buffers 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    incr buffers
-  }
+set tree_cells 0
+foreach port {core_clk reg_clk} {
+  incr tree_cells [llength [lindex [clock_tree_nets $port] 1]]
 }
-puts $stream "clock_buffers $buffers"
+puts $stream "clock_tree_cells $tree_cells"
 puts $stream "cells [llength [$block getInsts]]"
 close $stream
 puts [exec cat $stage_dir/cts.rpt]

@@ -1,91 +1,381 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage drt
+set started [clock seconds]
+file delete $stage_dir/drc.rpt
+
+# ROUTED DATABASE
+# ECO_DB names another routed database, for a trial run by hand (flow/eco_check.tcl reads it
+# too); the routing stage's marker report is read from beside it.
+set from_db $build_dir/drt/dme.odb
+if {[info exists ::env(ECO_DB)]} {
+  set from_db $::env(ECO_DB)
+}
+read_kit_lefs
+read_db $from_db
 suppress_message STA 1212
 read_kit_libs {SS_eol FF_eol}
 set_kit_rc
 set block [ord::get_db_block]
 set_cmd_units -time ps -capacitance fF
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQNx3* DHL* DLL*}
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_flow_dont_use
 
-set ::clock_tree_built 1
-read_constraints $root_dir/constraints/func.sdc
-
-# PARASITICS OF THE ROUTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
+# PARASITICS
+# The kit has one set of extraction rules, so both corners read the same extraction. Nets
+# that the repairs make or change are estimated from their placement. The SDC measures the
+# clock arrivals, so it is read after the extraction.
 foreach corner {SS_eol FF_eol} {
   read_spef -corner $corner $stage_dir/routed.spef
 }
-report_to timing_before.rpt report_checks -path_delay max -group_path_count 5 -digits 1
-set before {}
+
+# PORT BUDGETS PER CORNER
+# The sign-off command counts each port budget from the register nearest the mean clock arrival
+# at one corner, while at_mean_arrival in this two-corner session would pick one register near
+# both means, and OpenSTA keeps one reference pin for each port and clock edge. Every budget
+# therefore counts from the register that the sign-off takes at SS_eol (as the sessions of
+# flow/eco_check.tcl found it), so setup at SS_eol reads as there. Each hold budget is moved by
+# the difference between the early FF_eol arrivals of the two corners' registers, so hold at
+# FF_eol reads as there too.
+set ::eco_references [dict create]
 foreach corner {SS_eol FF_eol} {
-  lappend before [format "%s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner]]
+  set stream [open $stage_dir/reference_before_$corner.txt r]
+  while {[gets $stream line] >= 0} {
+    lassign $line clock pin
+    dict set ::eco_references $corner $clock $pin
+  }
+  close $stream
+}
+set ::eco_shifts [dict create]
+proc ::eco_port_delay {command pin edge clock clock_edge reference source network side add delay} {
+  if {$reference eq "NULL"} {
+    return [::sta::eco_$command $pin $edge $clock $clock_edge $reference $source $network $side $add $delay]
+  }
+  set name [::sta::get_name $clock]
+  set setup_pin [::get_pins [dict get $::eco_references SS_eol $name]]
+  if {![dict exists $::eco_shifts $name]} {
+    set hold_pin [::get_pins [dict get $::eco_references FF_eol $name]]
+    ::sta::worst_slack_cmd min
+    set early {}
+    foreach register [list $hold_pin $setup_pin] {
+      set arrivals [::clock_arrival::edges [lindex [$register vertices] 0] rise min]
+      lappend early [dict get $arrivals [list $name FF_eol rise]]
+    }
+    dict set ::eco_shifts $name [expr {[lindex $early 0] - [lindex $early 1]}]
+  }
+  set shift [dict get $::eco_shifts $name]
+  if {$command eq "set_output_delay_cmd"} {
+    set shift [expr {-$shift}]
+  }
+  set sides [expr {$side in {max min} ? [list $side] : {max min}}]
+  foreach part $sides {
+    set value [expr {$part eq "min" ? $delay + $shift : $delay}]
+    ::sta::eco_$command $pin $edge $clock $clock_edge $setup_pin $source $network $part $add $value
+  }
+}
+foreach command {set_input_delay_cmd set_output_delay_cmd} {
+  rename ::sta::$command ::sta::eco_$command
+  proc ::sta::$command {args} "::eco_port_delay $command {*}\$args"
+}
+set ::clock_tree_built 1
+read_constraints $root_dir/constraints/func.sdc
+est::set_parasitics_src placement
+foreach {clock shift} $::eco_shifts {
+  utl::info FLW 270 [format "%s hold budgets moved by %.1f ps for the FF_eol register" $clock [sta::time_sta_ui $shift]]
 }
 
-# SETUP BY THRESHOLD SWAPS
-# Detailed routing of the whole design again after a repair with sizing and hold buffers gave
-# far worse clock leaf nets and timing (run eco-full), and routing only the changed nets broke
-# on guides that miss pins (run eco-routed). The routed database therefore takes threshold
-# swaps only; hold and slew misses stay for the next placement and routing. The resizer loses
-# the wires of the nets on each cell it swaps, so this session only finds the swaps, and
-# flow/eco_apply.tcl makes them on the routed database, where a swap keeps the wires.
+# FIXED CELLS AND NETS
+# The clock tree is never edited after the tree stage. Its clock gates stay free, since their
+# enables are data pins that the repairs must be able to buffer; the dont-use list keeps their
+# masters, and the check after routing compares the whole tree with the routing stage's.
+set tree_nets {}
+set tree_cells {}
+set stream [open $stage_dir/clock_tree.txt r]
+while {[gets $stream line] >= 0} {
+  switch [lindex $line 0] {
+    net {lappend tree_nets [get_nets [lindex $line 1]]}
+    cell {lappend tree_cells [get_cells [lindex $line 1]]}
+  }
+}
+close $stream
+set_dont_touch $tree_nets
+set_dont_touch $tree_cells
+set ::clock_pins [dict create]
+foreach pin [get_pins -of_objects $tree_nets] {
+  dict set ::clock_pins [get_full_name $pin] 1
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set ::clock_pins [get_full_name $source] 1
+  }
+}
+
+# Estimates of this session: the clock pins are held to the clock limit, the rest to the data
+# limit, at the worse corner.
+proc figures {label} {
+  global grade_max_transition_clock grade_max_transition_data stage_dir
+  set over 0
+  set stream [open $stage_dir/slew_$label.rpt w]
+  foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
+    set limit [expr {[dict exists $::clock_pins [get_full_name $pin]] ? $grade_max_transition_clock : $grade_max_transition_data}]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      puts $stream [format "%.1f %s %s" $slew $limit [get_full_name $pin]]
+      incr over
+    }
+  }
+  close $stream
+  set lines {}
+  foreach corner {SS_eol FF_eol} {
+    lappend lines [format "%s %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f hold_tns_ps %.1f" \
+      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  lappend lines "$label pins_over_transition_limits $over"
+  return $lines
+}
+set report [list "dont_touch clock_nets [llength $tree_nets] clock_cells [llength $tree_cells]"]
+lappend report {*}[figures estimate_before]
+
+# A net whose pins change or move loses its wires. A pin is known by its cell, its name and
+# its shape's box.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap
 
-# The resizer also sizes a few cells in this sequence (two on the routed database of the second
-# pass). A new size changes the cell's outline or pins, so only changes between the L and SL
-# twins of one cell are kept; the others are counted in the report and left out.
-proc vt_twin {master} {
-  regsub {_ASAP7_75t_(L|SL)$} $master {} base
-  return $base
-}
-set swaps {}
-set dropped {}
+# REPAIR
+set setup_margin 10
+set hold_margin 5
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+# Buffer removal, the first move of the default sequence, stopped the incremental global router
+# on a pin that no route reached (GRT-0703).
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap sizeup buffer"
+repair_timing -hold -hold_margin $hold_margin
+lappend report {*}[figures estimate_after]
+report_to setup_estimate.rpt report_checks -path_delay max -group_path_count 5 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+report_to hold_estimate.rpt report_checks -path_delay min -group_path_count 5 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+
+# LEGALIZATION
+# Only new and resized cells move; every other cell is LOCKED and gets its own status back.
+set added 0
+set resized 0
+set swapped [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
   if {![dict exists $masters $name]} {
-    utl::error FLW 136 "the repair added cell $name"
-  }
-  set old [dict get $masters $name]
-  if {$old ne $master} {
-    if {[vt_twin $old] eq [vt_twin $master]} {
-      lappend swaps [list $name $old $master]
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set old [dict get $masters $name]
+    set new [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_S?L$} $old {}] eq [regsub {_ASAP7_75t_S?L$} $new {}]} {
+      dict set swapped $name 1
     } else {
-      lappend dropped [list $name $old $master]
+      incr resized
+    }
+  } elseif {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]} {
+    $inst setPlacementStatus [lindex [dict get $places $name] 0]
+  }
+}
+check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [lrange [dict get $places $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+lappend report "cells_added $added" "cells_resized $resized" "threshold_swaps [dict size $swapped]" "unchanged_cells_moved $moved"
+
+# WIRES TO ROUTE AGAIN
+set cleared [dict create]
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set cleared $name 1
+    incr changed
+  }
+}
+
+# Nets of the routing stage's markers.
+set marker_nets {}
+set stream [open [file dirname $from_db]/drc.rpt r]
+while {[gets $stream line] >= 0} {
+  foreach word [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $word 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend marker_nets [$net getName]
+      dict set cleared [$net getName] 1
     }
   }
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
-  utl::error FLW 137 "the repair removed cells"
-}
-set stream [open $stage_dir/swaps.txt w]
-foreach swap $swaps {
-  puts $stream $swap
-}
 close $stream
 
-set stream [open $stage_dir/eco.rpt w]
-puts $stream "swaps [llength $swaps]"
-puts $stream "sizings_left_out [llength $dropped]"
-foreach change $dropped {
-  puts $stream "left_out $change"
+# PIN CONNECTIONS ON THE ROUTER'S TILE EDGES
+# The router splits a wire at the edge of its tile and marks the piece that ends inside a pin
+# as a pin connection. Where a tile edge crosses the M2 bar of an SDFH scan pin, the piece on
+# one side ends on the bar in a tile that holds none of the pin's access points. The routing
+# stage never came back to that tile, but the first three iterations of an incremental run
+# walk every tile on the same grid, find the pin through that end and stop with DRT-1231 (run
+# eco-hold-margins and the others named the same pins, on the grids of the iterations that
+# stopped). Those nets are routed afresh, and only they. The grids are those of the router's
+# first three iterations: tiles of seven gcells, offset by 0, -2 and -5 gcells.
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set origin [lindex $grid_x 0]
+set tile [expr {7 * $gcell}]
+set edges {}
+foreach offset {0 -2 -5} {
+  lappend edges [expr {($origin + $offset * $gcell) % $tile}]
 }
-foreach line $before {
-  puts $stream "before $line"
+set edge_pins {}
+set edge_nets 0
+set decoder [odb::dbWireDecoder]
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set ends {}
+  set layer ""
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $path_codes} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension == 0 && ([expr {$x % $tile}] in $edges || [expr {$y % $tile}] in $edges)} {
+        lappend ends [list $layer $x $y]
+      }
+    }
+  }
+  set hit 0
+  foreach end $ends {
+    lassign $end layer x y
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer box
+        if {$shape_layer eq $layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          lappend edge_pins [list [$net getName] [$iterm getName] [$layer getName] $x $y]
+          set hit 1
+        }
+      }
+    }
+  }
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    dict set cleared [$net getName] 1
+    incr edge_nets
+  }
 }
-foreach corner {SS_eol FF_eol} {
-  puts $stream [format "estimate %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner]]
+set stream [open $stage_dir/tile_edge_pins.txt w]
+foreach entry $edge_pins {
+  puts $stream $entry
 }
 close $stream
-puts [exec cat $stage_dir/eco.rpt]
+lappend report "changed_nets $changed" "marker_nets [llength $marker_nets]" "tile_edge_pin_nets $edge_nets"
+
+# ROUTING
+# The incremental global router takes the wires of further nets; those are counted apart, with
+# how many of them touch a cell that only changed its threshold.
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+set unwired 0
+set router_cleared 0
+set on_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+    if {![dict exists $cleared [$net getName]]} {
+      incr router_cleared
+      foreach iterm [$net getITerms] {
+        if {[dict exists $swapped [[$iterm getInst] getName]]} {
+          incr on_swaps
+          break
+        }
+      }
+    }
+  }
+}
+lappend report "nets_to_route $unwired" "nets_cleared_by_global_route $router_cleared on_threshold_swaps $on_swaps"
+
+proc write_report {report} {
+  global stage_dir
+  set stream [open $stage_dir/eco.rpt w]
+  puts $stream [join $report \n]
+  close $stream
+  puts [join $report \n]
+}
+
+# ECO_TRIAL stops here, before detailed routing, with the database and the report.
+if {[info exists ::env(ECO_TRIAL)]} {
+  lappend report "trial_seconds [expr {[clock seconds] - $started}]"
+  write_report $report
+  write_db $stage_dir/trial.odb
+  exit
+}
+
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+write_db $stage_dir/routed.odb
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+
+lappend report "cells [llength [$block getInsts]]" "seconds [expr {[clock seconds] - $started}]"
+write_report $report
+
+# The database is written before any extraction, which drops the router's patches.
+save_stage
