@@ -1,12 +1,46 @@
 Known weaknesses
 ================
 
-These are the weaknesses of the routed block that we know of, by area. Of them, only the
-transitions on the clock tree's nets above the leaves are a miss of the sign-off command, and
-that miss stands in signoff/pending with its figure.
+These are the weaknesses that we know of, by area. The first section is the flow at the head
+of main (the third pass), which has not yet reached sign-off; the rest are of the second pass's
+routed block, the database of the sign-off of record (run signoff-eco-port-open). Of the latter,
+the transitions on the clock tree's nets above the leaves are the one miss of the sign-off
+command, and skew, trunk layers and clock transitions at SS are misses of the project's own
+checks; all four stand in signoff/pending with their figures.
 
-Clock tree
+Third pass
 ----------
+
+- The tree is balanced and its slews repaired on placement estimates only. The global routing
+  stage measures it on the global routes but does not edit it: after an edit the timer must be
+  told that the netlist changed, which drops the SDC's port budgets, and they cannot be read
+  twice in one session (a reference pin's input delay cannot be replaced). Balancing on global
+  routes needs a session of its own that routes globally again.
+- The trunk detour stop of the global routing stage failed on the tree as built: 40 trunk nets
+  over 1.3 times their pins' tree with M5 to M7 held back by a quarter, 24 with a tenth, the
+  worst 4.9 times (``clknet_gate_clone_74``, 161.3 um for 33.2 um), below the notch at the hub
+  where the clock's horizontal runs have only M6 (design review, DR-32). The routed trial of the
+  third pass was made with the stop relaxed to 5 times (``GRT_DETOUR_RATIO=5.0``), and that run
+  record says so.
+- The tree stage leaves 20 tree nets over 40 ps at a sink on placement estimates after its last
+  slew pass; nets driven by an ICGx5 or a BUFx24 that still miss have no further remedy there.
+- The SRAM feeds of the reference banks run 81 to 126 um with one or two BUFx12 repeaters, and
+  the leaf balance needs about 1,700 BUFx2 delay cells for a 90th-percentile target (run
+  cts-third-pass). Lifting gates is not limited by their enables' slack (DR-30), and the leaf and
+  trunk rule alone does not keep trunks off M2 to M4 (DR-31).
+- The post-route ECO stage (``make eco``) has run only up to detailed routing, on the second
+  pass's routed database; its routed result and its after-route stops are untested on a real ECO
+  output. Its per-corner port budgets wrap OpenSTA's ``set_input_delay_cmd`` and
+  ``set_output_delay_cmd`` and rely on their argument order, and it times the functional mode
+  without ``func_static.sdc`` and without scan shift.
+- Message identifiers of the flow's stops are not unique across scripts (FLW 80 to 97 appear in
+  more than one).
+- ``flow/render_layout.py`` stops on a missing or unreadable GDS, layer file or macro outline
+  and on a picture that would be nearly empty, seen on bad inputs kept only in a scratch folder,
+  not in tests/cases/.
+
+Clock tree of the second pass
+-----------------------------
 
 - The clock tree of the second pass has nets that route at three to five times their pins'
   half-perimeter round the notch's corner and the SRAMs. The transition ECO (``make eco-slew``)
@@ -14,8 +48,9 @@ Clock tree
   50 ps. But it clocks the registers at the end of the longest detours later than their wires
   did. The command's skew rose from 157.6 to 221.4 ps, and ``g_bank[7].ext_word[115]`` and
   ``ext_word[22]`` missed hold until the threshold swaps of ``make eco-slew-vt`` clocked them
-  earlier (+8.3 ps at SS_eol and +2.8 ps at FF_eol in run signoff-eco-data-vt, and the port ECO
-  took the second to +5.3 ps).
+  earlier (+8.3 ps at SS_eol and +2.8 ps at FF_eol in run signoff-eco-data-vt). On the port ECO's
+  database ``ext_word[22]`` holds by +13.2 ps at FF_eol, and the worst hold, +5.3 ps, is on the
+  scan input of ``marker_head[1]``.
 - The tree's nets above the leaves (trunk, split, delay, repeat and SRAM feeds, two gate clones)
   keep their detours and 18 transitions over 80 ps at SS, up to 147.4 ps, and 125 trunk nets
   have wire on M2 to M4 beyond pin access. Repeaters there moved whole branches (run
@@ -42,8 +77,11 @@ Clock tree
   worst hold of the block to +3.9 ps at SS_eol on the input from ``m_axis_tready``, and output
   setup to ``s_axis_tready`` from +39.4 to +20.0 ps.
 
-ECO stages
-----------
+ECO stages of the second pass
+-----------------------------
+
+The seven routed ECO stages below were deleted from the flow in the third pass (one ECO stage
+replaces them); their scripts are in the history up to commit 929b01b.
 
 - Data transitions. The last data pin over 80 ps at SS, ``wire56553/A`` at 80.3 ps, sat behind
   a driver that already had the SLVT master. The port ECO (``make eco-port``) gives such a driver
