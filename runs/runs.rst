@@ -163,3 +163,27 @@ streamed ("Second pass", "Clock nets routed again (routed run)"). eco-port is th
 on the database of eco-data-vt (commit aadae42, 12 threads), whose database the final stage
 streams from commit 9d9f04b on; its figures are the stage's own extraction after detailed
 routing ("Second pass", "Port registers and a data driver (run eco-port)").
+
+Third pass
+----------
+
+The third pass (runs/third-pass.rst) adds the clock tree's own figures. Skew is the spread of the
+flip-flop leaves' mean arrivals at ``SS_eol`` (not yet the command's figure), clock transition
+the tree pins over 50 ps at SS, and trunk layers the trunk nets whose global route is over 1.3
+times their pins' tree (detours; wire layers are read after detailed routing). Figures before
+global routing are on placement estimates, those at global routing on the global routes.
+
+=============================  ===========  ========  ========  =======  ================  ===============  ==================
+run                            stage        WNS (ps)  TNS (ps)  hold     leaf spread (ps)  clock slew > 50  trunk detours
+=============================  ===========  ========  ========  =======  ================  ===============  ==================
+place-third-pass               place        +2.7      0         not read not built         not built        not built
+cts-third-pass                 cts          not read  not read  not read 452.3 to 512.8    53 (99.0 ps)     not routed
+cts-repair-third-pass          cts_repair   +13.1     0         +13.0    not read          53 (99.0 ps)     not routed
+grt-third-pass-detours         grt          stopped   stopped   stopped  not read          not read         40 (3.2x)
+grt-third-pass-upper           grt          stopped   stopped   stopped  not read          not read         24 (3.8x)
+grt-third-pass                 grt          +1.6      0         +14.5    431.5 to 592.5    46 nets > 40 ps  16 (4.9x), stop at 5x
+=============================  ===========  ========  ========  =======  ================  ===============  ==================
+
+The clock slew of cts-third-pass and cts-repair-third-pass is ``make check-clocks-cts`` on the
+repaired tree; that of grt-third-pass counts tree nets over 40 ps at a sink on the global
+routes (FLW-0126), the stage's own margin.
