@@ -1013,6 +1013,11 @@ Liberty as their fresh twins and add a 5% late derate on every cell and
 macro. All corners carry 5% OCV on cells and nets, and the SRAMs, which have
 only a typical view, carry 10%.
 
+The SRAM derates act on the macros' clock-to-output delay only. Their setup and
+hold checks are the typical view's constant 50 ps at every corner and are not
+derated, so every slack that ends on an SRAM input (the bucket, reference, ring
+and FIFO write paths) is an estimate resting on that typical-only model.
+
 =========  =================  ===========  ===========  ===========
 Corner     Liberty            Cells        Nets         SRAMs
 =========  =================  ===========  ===========  ===========
