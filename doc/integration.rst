@@ -408,17 +408,27 @@ Paths are under build/flow/.
        under their corner's name (99,694 routed nets). The ``_eol`` corners use the same file
        as their fresh twin.
    * - SDC
-     - views/sdc/dme.sdc
-     - constraints/func.sdc at SS_eol with the reference registers resolved on the SS
-       extraction. It leaves ``test_mode`` free (sign-off adds
-       constraints/signoff/func_static.sdc) and has no shift mode (constraints/scan_shift.sdc).
+     - views/sdc/dme_func.sdc, views/sdc/dme_scan_shift.sdc
+     - One file per mode, exactly the files that sign-off reads for it (the functional mode
+       with constraints/signoff/func_static.sdc, which holds ``test_mode``), each flattened
+       with the grade constants. The port budgets count from an internal reference register
+       near the mean clock arrival; the file names the register used at each corner. The views
+       stage reads both back at all six corners and compares them with the sources.
    * - Bump feed points
      - final/dme.sources.toml
      - The routed M9 straps, as signoff/dme.sources.toml.
 
-The grade script (flow/grade.py) writes the corner derates, uncertainties, transition limits
-and clock layers that the constraints read. Chip timing of the copies must apply the same
-grade: 5% OCV on cells and nets, 10% on the SRAMs, and at the ``_eol`` corners a late derate of
+The grade script (flow/grade.py) is part of the hand-off. Its only input is the installed kit
+under ``$FLOW_HOME/platforms/asap7``: it checks that the LVT and SLVT Liberty of every process
+(SS, TT, FF) is there and that the technology LEF has the routing layers M1 to M9, and stops
+otherwise. It writes ``grade.tcl`` and ``grade.json`` into the build folder and nothing else. On
+top of the kit it applies only its own constants: the derates of each corner (below), 30 ps of
+setup and 10 ps of hold uncertainty, the transition limits (80 ps on data, 50 ps on clocks),
+the clock layers (M5 to M7), the signal and power layers, the SLVT cap (25%), the drop limit
+(2%) and the macro powers for the drop. The kit's Liberty, LEF, extraction rules and decks are
+never changed or copied, and the constraints read these constants.
+
+Chip timing of the copies must apply the same grade: 5% OCV on cells and nets, 10% on the SRAMs, and at the ``_eol`` corners a late derate of
 1.10 on cells and 1.15 on the SRAMs (specification, section Timing conditions). The Liberty view
 covers setup at SS_eol only. Hold and the other corners need the netlist and the SPEF.
 
@@ -464,6 +474,7 @@ Not run
 
 No chip-level placement, routing or timing of the four copies has been made. The LEF
 abstract and the Liberty view read without error in OpenROAD, but no chip-level tool has placed
-the abstract, and the Liberty view has not been compared with the flat timing beyond the view
-stage's own timing of each arc. The block's timing views cover the functional mode at SS_eol
-only, and its scan_shift constraints stay in constraints/scan_shift.sdc.
+the abstract. The views stage compares every stream-port arc of the Liberty view with the
+routed block's own timing at SS_eol and fails on a difference over 2% (0.77% worst on the
+database of run signoff-eco-port-open); no flat chip timing has been run against it. The
+Liberty view covers the functional mode at SS_eol only; scan shift is given by its SDC view.
