@@ -11,7 +11,7 @@ propagated, and recovery, removal and clock gating checks count with setup and h
 ::
 
     CHECK_DB=build/flow/final/dme.odb CHECK_SPEF=build/flow/views/spef_CORNER/dme_CORNER.spef \
-      CHECK_OUT=/var/cache/gebze-dme/h1/timing CHECK_JOBS=2 \
+      CHECK_OUT=build/checks/timing CHECK_JOBS=2 \
       openroad -no_init -no_splash -exit flow/report_timing.tcl
 
 It ended with ``PASS timing at every corner``. Every total negative slack and every count of
@@ -76,3 +76,17 @@ the command's registers, reads +6,758.6 ps at SS_eol in shift against the report
 This is not fixed. The report would need the clock gate models without those conditions, which
 means a changed copy of the kit's Liberty, so its shift-mode figures leave the gated flip-flops
 out and are not a sign-off figure.
+
+Views of the same database
+--------------------------
+
+The views stage's own checks ran on the same database and extractions. The SDC view of each
+mode (views/sdc/dme_func.sdc and dme_scan_shift.sdc) read without a warning at all six corners,
+and the worst slacks and TNS read with it matched those read with the source files to 0.001 ps
+in all 12 mode and corner pairs (func at SS_eol: setup +4.686 ps, hold +3.860 ps). The Liberty
+view at SS_eol was checked against the block's own timing on 152 setup, 152 hold and 300
+clock-to-output arcs of the stream ports: the worst difference was 0.00% on the input arcs and
+0.77% on the outputs, against the stage's 2% stop. A copy with the input stream budget moved
+from 450 to 440 ps fails the SDC check (FLW-0307, ``make views-sdc-changed``), and a copy of the
+Liberty view with its stream-port arcs 5% longer fails the Liberty check on 604 of 604 arcs
+(FLW-0313, ``make views-liberty-perturbed``). No arc of the model passes through an SRAM.
