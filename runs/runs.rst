@@ -182,6 +182,9 @@ cts-repair-third-pass          cts_repair   +13.1     0         +13.0    not rea
 grt-third-pass-detours         grt          stopped   stopped   stopped  not read          not read         40 (3.2x)
 grt-third-pass-upper           grt          stopped   stopped   stopped  not read          not read         24 (3.8x)
 grt-third-pass                 grt          +1.6      0         +14.5    431.5 to 592.5    46 nets > 40 ps  16 (4.9x), stop at 5x
+place-third-pass-routability   place        +18.6     0         not read not built         not built        not built
+cts-third-pass-routability     cts          not read  not read  not read 428.1 to 526.2    not read         not routed
+grt-third-pass-routability     grt          stopped   stopped   stopped  not read          not read         19 (5.0x)
 =============================  ===========  ========  ========  =======  ================  ===============  ==================
 
 The clock slew of cts-third-pass and cts-repair-third-pass is ``make check-clocks-cts`` on the

@@ -104,5 +104,24 @@ Timing is met, but the tree is not on its targets: the detours at the hub spread
 161 ps and leave gated nets at up to 162 ps of transition. Against the second pass at the same
 stage (run grt-margin15: setup -16.1 ps, hold -49.8 ps), timing is better, and the insertion is
 lower (flip-flop median 426 ps at ``SS_eol`` on placement estimates, against 465 ps). The tree
-was therefore not routed in detail. The cause is the hub's congestion, and the next run
-(grt-third-pass-routability) places with routability-driven placement to spread it.
+was therefore not routed in detail. The cause is the hub's congestion.
+
+Spreading the hub (runs grt-third-pass-routability and grt-third-pass-density)
+-------------------------------------------------------------------------------
+
+Routability-driven placement (run place-third-pass-routability) inflated the cells of the
+congested tiles by only 0.34% (``GPL-1012``). Placement slack rose to +18.6 ps, and the tree on
+it needed 991 delay cells for a target of 438.1 ps (1,719 and 462.2 ps before), but global
+routing again needed 16 extra iterations and left 19 trunk nets over 1.3 times their pins' tree,
+one of them over five times (``clknet_gate_clone_44``, 206.3 um for 41.7 um), so the stage
+stopped (run grt-third-pass-routability).
+
+::
+
+    [INFO GPL-1012] Total routability artificial inflation: 39.41 (+0.34%)
+    [INFO FLW-0100] clock latency target 438.1 ps over 1303 leaf nets, earliest 327.9
+    [INFO FLW-0101] clock latency pass 1: 913 delay buffers
+    [WARNING FLW-0122] trunk clock net clknet_gate_clone_44: 206.3 um of global route for a 41.7 um tree of its pins
+    [ERROR FLW-0123] 1 trunk clock nets take detours over 5.0 times the shortest tree of their pins
+
+The next run lowers the placement's target density from 0.62 to 0.55.
