@@ -185,6 +185,10 @@ grt-third-pass                 grt          +1.6      0         +14.5    431.5 t
 place-third-pass-routability   place        +18.6     0         not read not built         not built        not built
 cts-third-pass-routability     cts          not read  not read  not read 428.1 to 526.2    not read         not routed
 grt-third-pass-routability     grt          stopped   stopped   stopped  not read          not read         19 (5.0x)
+place-third-pass-density       place        -2.7      -2.7      not read not built         not built        not built
+cts-third-pass-density         cts          not read  not read  not read 445.5 to 503.0    not read         not routed
+cts-repair-third-pass-density  cts_repair   +13.2     0         +13.0    not read          not read         not routed
+grt-third-pass-density         grt          +5.5      0         +14.9    430.9 to 501.8    56 nets > 40 ps  9 (3.4x), stop at 6x
 =============================  ===========  ========  ========  =======  ================  ===============  ==================
 
 The clock slew of cts-third-pass and cts-repair-third-pass is ``make check-clocks-cts`` on the

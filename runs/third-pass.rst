@@ -124,4 +124,44 @@ stopped (run grt-third-pass-routability).
     [WARNING FLW-0122] trunk clock net clknet_gate_clone_44: 206.3 um of global route for a 41.7 um tree of its pins
     [ERROR FLW-0123] 1 trunk clock nets take detours over 5.0 times the shortest tree of their pins
 
-The next run lowers the placement's target density from 0.62 to 0.55.
+The next run lowers the placement's target density from 0.62 to 0.55 (run
+grt-third-pass-density, flow of the head of main). Placement slack fell to -2.7 ps with ideal
+clocks, but the hub spread: global routing needed 6 extra iterations, and 9 trunk nets, all
+split clones of one net's sinks, remain over 1.3 times their pins' tree, the worst 3.4 times
+(``clknet_split_167``, 82.7 um for 24.2 um). The stage was run with the stop relaxed to 6 times
+to read the tree on the global routes.
+
+.. image:: grt-third-pass.png
+
+Cells of run grt-third-pass-density (blue), macros (red), pins (green) and the notch (grey), drawn
+by flow/layout_image.py.
+
+::
+
+    [INFO GPL-1012] Total routability artificial inflation: 31.45 (+0.27%)
+    [INFO FLW-0100] clock latency target 455.4 ps over 1288 leaf nets, earliest 315.8
+    [INFO FLW-0102] leaf means from 445.5 to 503.0 ps, target 455.4
+    [WARNING FLW-0122] trunk clock net clknet_split_167: 82.7 um of global route for a 24.2 um tree of its pins
+    [WARNING FLW-0126] tree net clknet_split_16 has 83.9 ps at a sink on global routes
+    [INFO FLW-0124] 56 tree nets over 40 ps at a sink; leaf means 430.9 to 501.8 ps, 90th percentile 476.3 ps
+
+==========================================  ==============  ==================  ======================
+Figure at global routing                    grt-third-pass  grt-third-pass-     grt-third-pass-density
+                                                            routability
+==========================================  ==============  ==================  ======================
+placement slack, ideal clocks               +2.7 ps         +18.6 ps            -2.7 ps
+delay cells of the leaf balance             1,719           991                 1,269
+setup WNS / TNS at ``SS_eol``               +1.6 ps / 0     stopped             +5.5 ps / 0
+hold WNS at ``FF_eol``                      +14.5 ps        stopped             +14.9 ps
+extra iterations of global routing          11              16                  6
+trunk nets over 1.3 times their pins' tree  16 (4.9x)       19 (5.0x)           9 (3.4x)
+leaf means on the global routes             431.5 to 592.5  not read            430.9 to 501.8
+tree nets over 40 ps at a sink              46 (161.7 ps)   not read            56 (83.9 ps)
+instances                                   99,743          stopped             98,653
+==========================================  ==============  ==================  ======================
+
+The lower density halved the detours and the leaf spread on global routes (161 to 71 ps), and
+timing stays met at global routing. The tree is still off its targets (60 ps of skew and 40 ps of
+clock transition at SS): the split clones of the tree stage's slew repair still cross the hub,
+and 56 tree nets exceed 40 ps at a sink. So none of the three trees was routed in detail, and
+the third pass has no sign-off run. What is left is in runs/weaknesses.rst, section Third pass.
