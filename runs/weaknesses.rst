@@ -16,14 +16,19 @@ Third pass
   told that the netlist changed, which drops the SDC's port budgets, and they cannot be read
   twice in one session (a reference pin's input delay cannot be replaced). Balancing on global
   routes needs a session of its own that routes globally again.
-- The trunk detour stop of the global routing stage failed on the tree as built: 40 trunk nets
-  over 1.3 times their pins' tree with M5 to M7 held back by a quarter, 24 with a tenth, the
-  worst 4.9 times (``clknet_gate_clone_74``, 161.3 um for 33.2 um), below the notch at the hub
-  where the clock's horizontal runs have only M6 (design review, DR-32). The routed trial of the
-  third pass was made with the stop relaxed to 5 times (``GRT_DETOUR_RATIO=5.0``), and that run
-  record says so.
-- The tree stage leaves 20 tree nets over 40 ps at a sink on placement estimates after its last
-  slew pass; nets driven by an ICGx5 or a BUFx24 that still miss have no further remedy there.
+- The trunk detour stop of the global routing stage (1.3 times the pins' tree) fails on every
+  tree of the pass, so ``make grt`` and everything after it stop there by default. The trees
+  were read on global routes with the stop relaxed (``GRT_DETOUR_RATIO``), and the run records
+  say so: 16, 19 and 9 trunk nets over the limit (runs grt-third-pass,
+  grt-third-pass-routability, grt-third-pass-density), below the notch at the hub where the
+  clock's horizontal runs have only M6 (design review, DR-32). With the placement density at
+  0.55 the worst is 3.4 times, on split clones of one net.
+- On the global routes of run grt-third-pass-density the leaves spread over 71 ps (430.9 to
+  501.8 ps) and 56 tree nets are over 40 ps at a sink (worst 83.9 ps), against targets of about
+  60 ps of skew and 40 ps of clock transition. Its placement misses setup by 2.7 ps with ideal
+  clocks (repaired to +5.5 ps by global routing). No tree of the pass was routed in detail.
+- The tree stage leaves 18 to 26 tree nets over 40 ps at a sink on placement estimates after its
+  last slew pass; nets driven by an ICGx5 or a BUFx24 that still miss have no further remedy there.
 - The SRAM feeds of the reference banks run 81 to 126 um with one or two BUFx12 repeaters, and
   the leaf balance needs about 1,700 BUFx2 delay cells for a 90th-percentile target (run
   cts-third-pass). Lifting gates is not limited by their enables' slack (DR-30), and the leaf and
@@ -33,6 +38,8 @@ Third pass
   output. Its per-corner port budgets wrap OpenSTA's ``set_input_delay_cmd`` and
   ``set_output_delay_cmd`` and rely on their argument order, and it times the functional mode
   without ``func_static.sdc`` and without scan shift.
+- The tree stage's calls still take bare positional numbers (``clone_clock_gates 40.0 8``,
+  ``repair_clock_slew 40 6``, ``balance_clock_latency 0.9 10 22 5``), each with a comment.
 - Message identifiers of the flow's stops are not unique across scripts (FLW 80 to 97 appear in
   more than one).
 - ``flow/render_layout.py`` stops on a missing or unreadable GDS, layer file or macro outline

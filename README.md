@@ -30,11 +30,12 @@ The flow at the head of main is the third pass, which rebuilds the clock tree at
 `core_clk` trunk runs along a row corridor to a hub at the elbow with one branch a region, every
 clock net drives either sequential clock pins or tree cells only, the tree is frozen after its
 stage, global routing stops on trunk detours, and one post-route ECO stage replaces the seven.
-It has run to global routing (run grt-third-pass, runs/third-pass.rst): setup and hold are met
-there (+1.6 ps at SS_eol, +14.5 ps at FF_eol), but the tree is not on its targets. Trunk nets
-at the hub below the notch detour up to 4.9 times their length, so the leaves spread over 161 ps
-and 46 tree nets exceed 40 ps of transition on the global routes. It has therefore not been
-routed in detail, and no sign-off run exists for it.
+It has run to global routing three times (runs/third-pass.rst). Timing is met there (run
+grt-third-pass-density: setup +5.5 ps at SS_eol, hold +14.9 ps at FF_eol), but the tree is not
+on its targets: trunk nets at the hub below the notch detour up to 3.4 times their length, which
+the stage's detour stop refuses (the runs were read with it relaxed), the leaves spread over
+71 ps on the global routes, and 56 tree nets exceed 40 ps of transition. It has therefore not
+been routed in detail, and no sign-off run exists for it.
 
 RTL freeze: the RTL was frozen at commit 9408aae. An RTL change needs a reason from a report, a
 review or a failing test.
