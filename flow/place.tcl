@@ -25,10 +25,11 @@ set placement_mode -timing_driven
 if {[info exists ::env(PLACE_TIMING_DRIVEN)] && !$::env(PLACE_TIMING_DRIVEN)} {
   set placement_mode -disable_timing_driven
 }
-# Routability-driven placement spreads the cells where the router's estimate is congested.
-# Without it the hub below the notch drew the trunk clock nets, which have only M6 for their
-# horizontal runs, into detours of up to five times their length (run grt-third-pass).
-global_placement $placement_mode -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+# The hub below the notch drew the trunk clock nets, which have only M6 for their horizontal
+# runs, into detours of up to five times their length at a target density of 0.62 (run
+# grt-third-pass), and routability-driven placement alone inflated the cells there by 0.34%
+# and left 19 (run grt-third-pass-routability). A lower target density spreads the hub.
+global_placement $placement_mode -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
