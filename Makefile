@@ -220,6 +220,13 @@ signoff-full: final views
 
 signoff: signoff-full $(OWN_CHECKS)
 
+# RELEASE RECORD
+# Reads the run of 'signoff run signoff/dme.toml --release --out build/signoff/release' and the
+# stage times in build/flow, and builds nothing.
+.PHONY: release-record
+release-record:
+	$(PYTHON) flow/release_record.py --signoff build/signoff/release --output runs/release.rst
+
 # PROJECT TESTS
 SIGNOFF_JOBS ?= 8
 ICG_MODEL := build/four_state/icg.v

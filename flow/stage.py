@@ -248,6 +248,7 @@ def main():
         files = sorted(set(files) | set(environment["RTL_FILES"].split()))
     key = stage_key(args.stage, stage, files, environment)
     stamp = stage_dir / "stamp"
+    seconds = stage_dir / "seconds"
     outputs = [BUILD / output for output in stage["outputs"]]
     if (not args.force and stamp.exists() and stamp.read_text().strip() == key
             and all(output.exists() for output in outputs)):
@@ -256,6 +257,7 @@ def main():
 
     stage_dir.mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
+    seconds.unlink(missing_ok=True)
     for output in outputs:
         output.unlink(missing_ok=True)
     log = stage_dir / "log.txt"
@@ -272,8 +274,10 @@ def main():
     if missing:
         print(f"stage {args.stage}: did not write {' '.join(missing)}", file=sys.stderr)
         return 1
+    elapsed = time.time() - started
+    seconds.write_text(f"seconds {elapsed:.0f}\nthreads {environment['FLOW_THREADS']}\n")
     stamp.write_text(key + "\n")
-    print(f"stage {args.stage}: done in {time.time() - started:.0f} s")
+    print(f"stage {args.stage}: done in {elapsed:.0f} s")
     return 0
 
 

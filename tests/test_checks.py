@@ -1,6 +1,7 @@
 import os
 import re
 import subprocess
+import sys
 from pathlib import Path
 
 import pytest
@@ -9,6 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW = ROOT / "flow"
 MAKE_WIRES = ROOT / "tests" / "cases" / "clock_wires" / "make_wires.py"
 OUT = ROOT / "build" / "checks" / "tests"
+RELEASE_CASES = ROOT / "tests" / "cases" / "release_record"
 
 # The routed database once it exists, the clock tree before.
 FINAL = ROOT / "build" / "flow" / "final" / "dme.odb"
@@ -174,3 +176,65 @@ def test_slvt_share_over_limit_fails():
     assert re.search(r"^FAIL slvt: \d+ of \d+ cells are SLVT \(\d+\.\d%\), over 0%$", result.stdout, re.M), \
         result.stdout + result.stderr
     assert re.search(r"^utilization_pct\s+\d+\.\d$", result.stdout, re.M), result.stdout
+
+
+# RELEASE RECORD
+def release_record(out, signoff="signoff", flow="flow", *more, path=None):
+    command = [sys.executable, str(FLOW / "release_record.py"), "--signoff", str(RELEASE_CASES / signoff),
+               "--flow", str(RELEASE_CASES / flow), "--output", str(out), *more]
+    environment = dict(os.environ, PATH=f"{path}:{os.environ['PATH']}") if path else None
+    return subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True, timeout=600)
+
+
+def test_release_record_lists_times_checks_and_gaps(tmp_path):
+    result = release_record(tmp_path / "release.rst", "signoff", "flow", "--not-run", "make signoff own checks")
+    assert result.returncode == 0, result.stderr
+    record = (tmp_path / "release.rst").read_text()
+    assert re.search(r"^Commit [0-9a-f]{40}, tree ", record, re.M), record
+    assert "by signoff 1.6d, with the release bars: SIGNOFF OPEN." in record, record
+    for tool in ["OpenROAD", "Yosys", "KLayout", "Verilator", "Icarus Verilog", "Python", "signoff"]:
+        assert re.search(rf"^{tool}\s+\S", record, re.M), record
+    for stage, seconds, threads in [("place", 554, 8), ("drt", 20311, 12), ("views/lef", 95, 8)]:
+        assert re.search(rf"^{stage}\s+{seconds}\s+{threads}$", record, re.M), record
+    assert "The 5 recorded stages took 21375 s (5.9 h) in all." in record, record
+    assert re.search(r"^electrical\s+open$", record, re.M), record
+    assert "    electrical slew/func/SS fail: 18 pins over;" in record, record
+    assert re.search(r"^slack\s+setup_slack_func_SS_eol_ns\s+0\.004686$", record, re.M), record
+    assert re.search(r"^drc\s+drc_violations\s+0$", record, re.M), record
+    for gap in ["Stage cts: not run.", "Stage final: built with no time recorded.",
+                "Check antenna: N/A, the kit has no antenna rules.", "Check faults: left out of the run.",
+                "make signoff own checks."]:
+        assert f"- {gap}" in record, record
+    assert "- Stage place:" not in record, record
+
+
+def test_release_record_without_verdict_fails(tmp_path):
+    result = release_record(tmp_path / "release.rst", "no_verdict")
+    assert result.returncode != 0
+    assert re.search(r"^release_record: \S+/no_verdict/report\.json has no verdict$", result.stderr, re.M), \
+        result.stderr
+    assert not (tmp_path / "release.rst").exists()
+
+
+def test_release_record_missing_report_fails(tmp_path):
+    result = release_record(tmp_path / "release.rst", "absent")
+    assert result.returncode != 0
+    assert re.search(r"^release_record: cannot read \S+/absent/report\.json: ", result.stderr, re.M), result.stderr
+    assert not (tmp_path / "release.rst").exists()
+
+
+def test_release_record_malformed_seconds_fails(tmp_path):
+    result = release_record(tmp_path / "release.rst", "signoff", "bad_seconds")
+    assert result.returncode != 0
+    assert re.search(r"^release_record: cannot parse \S+/bad_seconds/place/seconds: ", result.stderr, re.M), \
+        result.stderr
+    assert not (tmp_path / "release.rst").exists()
+
+
+def test_release_record_silent_tool_fails(tmp_path):
+    (tmp_path / "klayout").write_text("#!/bin/sh\nexit 1\n")
+    (tmp_path / "klayout").chmod(0o755)
+    result = release_record(tmp_path / "release.rst", path=tmp_path)
+    assert result.returncode != 0
+    assert re.search(r"^release_record: klayout -v exited with 1", result.stderr, re.M), result.stderr
+    assert not (tmp_path / "release.rst").exists()
