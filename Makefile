@@ -202,7 +202,7 @@ eco-check-broken: eco
 	cp tests/cases/eco_limits/marker.rpt $(ECO_BROKEN)/drc.rpt
 	! STAGE_DIR=$(ECO_BROKEN) SIGNOFF_CORNER=SS_eol ECO_CHECK=after $(OPENROAD_RUN) flow/eco_check.tcl \
 	  > $(ECO_BROKEN)/SS_eol.log 2>&1
-	for id in 262 264 265 266 268 267; do grep -q "FLW-0$$id" $(ECO_BROKEN)/SS_eol.log || exit 1; done
+	for id in 262 264 265 266 268 269 267; do grep -q "FLW-0$$id" $(ECO_BROKEN)/SS_eol.log || exit 1; done
 	rm $(ECO_BROKEN)/drc.rpt
 	! STAGE_DIR=$(ECO_BROKEN) SIGNOFF_CORNER=FF_eol ECO_CHECK=after $(OPENROAD_RUN) flow/eco_check.tcl \
 	  > $(ECO_BROKEN)/FF_eol.log 2>&1

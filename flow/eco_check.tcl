@@ -121,18 +121,28 @@ foreach kind {cell gate} cells [list $tree_cells $tree_gates] {
 }
 set tree_now [lsort -unique $tree_now]
 set over {}
+set over_tree {}
 foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
   set name [get_full_name $pin]
-  set limit [expr {[dict exists $clock_pins $name] ? $grade_max_transition_clock : $grade_max_transition_data}]
+  set on_tree [dict exists $clock_pins $name]
+  set limit [expr {$on_tree ? $grade_max_transition_clock : $grade_max_transition_data}]
   set slew [worst_slew $pin]
   if {$slew > $limit} {
-    lappend over [list $slew $limit $name]
+    if {$on_tree} {
+      lappend over_tree [list $slew $limit $name]
+    } else {
+      lappend over [list $slew $limit $name]
+    }
   }
 }
 set over [lsort -real -decreasing -index 0 $over]
+set over_tree [lsort -real -decreasing -index 0 $over_tree]
 set stream [open $stage_dir/slew_$check\_$corner.rpt w]
 foreach entry $over {
   puts $stream [format "%.1f %s %s" {*}$entry]
+}
+foreach entry $over_tree {
+  puts $stream [format "%.1f %s %s tree" {*}$entry]
 }
 close $stream
 
@@ -145,8 +155,8 @@ foreach delay {max min} name {setup hold} {
   report_to ${name}_$check\_$corner.rpt report_checks -path_delay $delay -group_path_count 5 \
     -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -digits 1
 }
-set figures [format "%s %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f hold_tns_ps %.1f pins_over_transition_limits %d" \
-  $check $corner $setup_worst $setup_tns $hold_worst $hold_tns [llength $over]]
+set figures [format "%s %s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f hold_tns_ps %.1f pins_over_transition_limits %d tree_pins_over_clock_limit %d" \
+  $check $corner $setup_worst $setup_tns $hold_worst $hold_tns [llength $over] [llength $over_tree]]
 set stream [open $stage_dir/figures_$check\_$corner.txt w]
 puts $stream $figures
 close $stream
@@ -173,6 +183,14 @@ if {$hold_worst < 0} {
   utl::warn FLW 263 [format "hold at %s misses by %.1f ps (TNS %.1f ps), see %s" $corner $hold_worst \
     $hold_tns $stage_dir/hold_after_$corner.rpt]
   lappend missed hold
+}
+# The ECO never edits the clock tree (the comparison below holds it to that), so tree pins over
+# the clock limit are the tree's own miss. They are listed here and judged by make check-clocks
+# and the sign-off command, and only the pins that the ECO can repair stop the stage.
+if {[llength $over_tree]} {
+  utl::warn FLW 269 [format "%d clock tree pins over the clock transition limit at %s, worst %s %.1f ps against %s, see %s" \
+    [llength $over_tree] $corner [lindex $over_tree 0 2] [lindex $over_tree 0 0] [lindex $over_tree 0 1] \
+    $stage_dir/slew_after_$corner.rpt]
 }
 if {[llength $over]} {
   utl::warn FLW 264 [format "%d pins over their transition limit at %s, worst %s %.1f ps against %s, see %s" \
