@@ -64,6 +64,8 @@ while {$swapped eq "" && [gets $stream line] >= 0} {
   set twin [[ord::get_db] findMaster [regsub {_L$} [lindex $line 2] _SL]]
   if {$twin ne "NULL"} {
     set inst [sta::sta_to_db_inst [get_cells [lindex $line 1]]]
+    # The ECO stage saves its database with the tree still dont-touch.
+    $inst setDoNotTouch 0
     $inst swapMaster $twin
     set swapped [$inst getName]
   }
