@@ -189,8 +189,16 @@ place-third-pass-density       place        -2.7      -2.7      not read not bui
 cts-third-pass-density         cts          not read  not read  not read 445.5 to 503.0    not read         not routed
 cts-repair-third-pass-density  cts_repair   +13.2     0         +13.0    not read          not read         not routed
 grt-third-pass-density         grt          +5.5      0         +14.9    430.9 to 501.8    56 nets > 40 ps  9 (3.4x), stop at 6x
+drt-third-pass                 drt          -13.1     -39.6     +4.2     382.2 to 479.4    66 (71.3 ps)     55 nets on M3/M4
+eco-third-pass                 eco          -3.1      -9.9      +6.3     not read          64 (70.2 ps)     not read
+signoff-third-pass             final        -3.1      -9.9      +4.3     382.1 to 480.4    64 (70.2 ps)     60 nets on M3/M4
 =============================  ===========  ========  ========  =======  ================  ===============  ==================
 
 The clock slew of cts-third-pass and cts-repair-third-pass is ``make check-clocks-cts`` on the
 repaired tree; that of grt-third-pass counts tree nets over 40 ps at a sink on the global
-routes (FLW-0126), the stage's own margin.
+routes (FLW-0126), the stage's own margin. From drt-third-pass on, the figures are on routed
+wires: timing is the ECO stage's check at ``SS_eol`` (setup) and its worst hold over ``SS_eol``
+and ``FF_eol`` (for drt-third-pass and eco-third-pass) or the command's worst hold over all
+corners (signoff-third-pass); the leaf spread is ``make check-clocks`` at ``SS_eol`` over
+flip-flop and SRAM clock pins (the command reads 64.4 ps of skew on signoff-third-pass), and the
+last column counts trunk nets with wire on M2 to M4 beyond 3 um of pin access.

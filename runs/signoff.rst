@@ -522,3 +522,24 @@ row removed, the electrical row at this database's figures), about 31 minutes. I
 Every item reads as in run signoff-eco-port; only the report paths in five item texts differ,
 and runs/signoff.csv took the same 20 figures. The clocks check passes (24 of 24 items); the one
 open check is the transition check's 18 clock-tree pins.
+
+Run signoff-third-pass
+----------------------
+
+``signoff run signoff/dme.toml --record -j 8`` on the third pass's routed database: the tree of
+run grt-third-pass-density, routed by ``make route`` and repaired by one round of the ECO stage,
+whose saved database was streamed with ``flow/stage.py final`` after the stage stopped on its
+limits. Flow of the commit that records this run. The record, with the figures of every corner,
+is in runs/third-pass.rst, section Sign-off of the third pass. Its verdict::
+
+    SIGNOFF OPEN dme (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+The open items, each on signoff/pending::
+
+    fail setup/func/SS_eol -0.003121 ns (at least 0), u_encoder_core.u_extension.returned[35]$_DFFE_PP_/QN to u_encoder_core.u_extension.compared[10]$_DFFE_PP_/D; 5 of 31068 endpoints miss, by 0.009889 ns in all
+    fail slew/func/TT 68.238 ps (at most 50), u_loader.u_hash.out_hash[10]$_DFFE_PN_/CLK; 21 of 9691 pins over
+    fail slew/func/SS 4 pins over; worst u_encoder_core.u_ref_crossbar.g_bank[6].ext_word[98]$_DFF_P_/D 0.1019 ns (at most 0.08), u_encoder_core.u_ref_crossbar.g_bank[6].window_word[98]$_DFF_P_/D 0.1018 ns (at most 0.08)
+
+The command's skew is 64.4 ps (221.1 ps in run signoff-eco-port-open), port skew 16.2 ps, DRC
+has no marker in the 258 rules judged (93,745 stock markers), and LVS finds no open and no short
+over 92,212 nets. Static drop is 1.354% on VDD and 1.607% on VSS at 114.5 mW.

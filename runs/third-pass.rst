@@ -163,5 +163,153 @@ instances                                   99,743          stopped             
 The lower density halved the detours and the leaf spread on global routes (161 to 71 ps), and
 timing stays met at global routing. The tree is still off its targets (60 ps of skew and 40 ps of
 clock transition at SS): the split clones of the tree stage's slew repair still cross the hub,
-and 56 tree nets exceed 40 ps at a sink. So none of the three trees was routed in detail, and
-the third pass has no sign-off run. What is left is in runs/weaknesses.rst, section Third pass.
+and 56 tree nets exceed 40 ps at a sink. None of the three trees met those stage targets. The tree of
+run grt-third-pass-density was nevertheless routed in detail, because its spread and its worst
+transition on the global routes were already near the sign-off limits (80 ps of skew, 80 ps of
+data transition) and a fourth tree would not have fitted in the session beside a two-hour
+detailed route.
+
+Detailed routing and the ECO stage (runs drt-third-pass and eco-third-pass)
+---------------------------------------------------------------------------
+
+``make route`` (12 threads, ``GRT_DETOUR_RATIO=6.0`` as for the global route) converged to no
+router marker in 6,423 s, with 789,813 um of wire and 967,570 vias (peak 36.0 GB). This is the
+first run of the single ECO stage to the end of routing.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 30878.
+    [INFO DRT-0199]   Number of violations = 295.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 18:14:22, elapsed time = 01:43:02, memory = 30431.21 (MB), peak = 36015.44 (MB)
+    stage drt: done in 6423 s
+
+The ECO stage repaired transitions, then setup and hold with the tree dont-touch (131 cells
+added, 18 resized, 82 threshold swaps), and routed 457 nets again, among them 4 tile-edge pin
+nets and 177 nets whose wires the incremental global router took. Its detailed route converged
+to no marker (3,808 markers after the first pass), and the stage took 4,432 s. Its own checks,
+one corner a session on the ECO's own extraction, then stopped it:
+
+::
+
+    [INFO FLW-0261] after SS_eol setup_worst_ps -3.1 setup_tns_ps -9.9 hold_worst_ps 7.7 hold_tns_ps 0.0 pins_over_transition_limits 4 tree_pins_over_clock_limit 64
+    [WARNING FLW-0262] setup at SS_eol misses by -3.1 ps (TNS -9.9 ps)
+    [WARNING FLW-0264] 4 pins over their transition limit at SS_eol, worst u_encoder_core.u_ref_crossbar.g_bank[6].ext_word[98]$_DFF_P_/D 101.9 ps against 80
+    [ERROR FLW-0267] the ECO misses its limits at SS_eol: setup, transitions
+
+==================================  =====================  =====================
+Figure (ECO stage's own sessions)   before (drt-third-pass) after (eco-third-pass)
+==================================  =====================  =====================
+setup WNS / TNS at ``SS_eol``       -13.1 / -39.6 ps       -3.1 / -9.9 ps
+hold WNS at ``SS_eol``              +4.2 ps                +7.7 ps
+setup WNS at ``FF_eol``             +185.7 ps              +185.7 ps
+hold WNS at ``FF_eol``              +4.4 ps                +6.3 ps
+data pins over 80 ps, ``SS_eol``    208                    4
+data pins over 80 ps, ``FF_eol``    71                     2
+tree pins over 50 ps, ``SS_eol``    66                     64
+router markers                      0                      0
+==================================  =====================  =====================
+
+The repair estimated +10.0 ps of setup on placement parasitics for its new buffers, and routing
+gave back 13.1 ps. The miss is on the extension reader's compare path (``returned[35]`` to
+``compared[10]``), which the second pass also found the tightest. The data transitions over the
+limit are the reference banks' read data into ``ext_word`` and ``window_word`` registers. The
+``FF_eol`` check after the ECO was run by hand once the stage had stopped at ``SS_eol``, with
+the same script and stage folder.
+
+Before this run the ECO check also stopped on tree pins over the clock limit, which the ECO
+cannot repair because it never edits the tree. Those pins are now listed (``FLW-0269``) and
+judged by ``make check-clocks`` and the sign-off command.
+
+Sign-off of the third pass (run signoff-third-pass)
+---------------------------------------------------
+
+Because the ECO stage stopped, ``make final`` would repeat it. The final stage and the views
+were therefore run with ``flow/stage.py`` directly on the database that the ECO stage saved
+(``FINAL_FROM=eco``), and the sign-off command ran on them in full with ``--record``. The
+project's own checks ran through make with the routing and ECO stages held as built
+(``make -k -o eco -o route ...``).
+
+.. image:: layout.png
+
+The routed layout of run signoff-third-pass (M1 to M7 and the SRAM outlines), drawn by
+flow/render_layout.py.
+
+::
+
+    OPEN  electrical   13 of 25 items passed, 1068 s
+    OPEN  slack        83 of 84 items passed, 1077 s
+    OPEN  clocks       20 of 24 items passed, 1396 s
+    PASS  drc          3 of 3 items passed, 1468 s
+    SIGNOFF OPEN dme (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Each open check is on signoff/pending. WNS at each corner (ps; TNS is 0 except where given,
+scan-shift setup in brackets, scan-shift hold equals the functional hold):
+
+======  ==============================  =======  ==================
+corner  setup, func                     hold     setup, scan_shift
+======  ==============================  =======  ==================
+SS      +44.6                           +24.1    +6,600.8
+SS_eol  -3.1 (5 endpoints, TNS -9.9)    +7.7     +6,585.9
+TT      +148.1                          +16.3    +6,692.1
+TT_eol  +128.3                          +4.3     +6,680.5
+FF      +202.6                          +13.9    +6,744.4
+FF_eol  +185.7                          +6.3     +6,736.8
+======  ==============================  =======  ==================
+
+=========================================  =======================  =====================
+Figure                                     signoff-eco-port-open    signoff-third-pass
+                                           (second pass)            (third pass)
+=========================================  =======================  =====================
+verdict                                    OPEN (28 passed)         OPEN (26 passed)
+setup WNS at ``SS_eol``                    +4.7 ps                  -3.1 ps
+hold WNS (worst corner)                    +3.9 ps (SS_eol)         +4.3 ps (TT_eol)
+skew, the command                          221.1 ps                 64.4 ps
+skew with SRAM pins, make check-clocks     243.2 ps                 98.3 ps
+register clock pins at TT (command)        44.0 ps                  68.2 ps, 21 over 50
+tree pins over 50 ps at SS                 152 (147.4 ps)           64 (70.2 ps)
+data pins over 80 ps at SS                 18 (147.4 ps, clock)     4 (101.9 ps, data)
+trunk nets below M5 (check-clocks)         125                      60
+trunk or mixed nets below M5 (report)      354, 17 mixed            219, 0 mixed
+port skew at SS_eol                        30.0 ps                  16.2 ps
+DRC markers in the judged rules            0                        0
+LVS opens and shorts                       0 and 0                  0 and 0 over 92,212 nets
+static drop VDD / VSS                      1.737% / 1.736%          1.354% / 1.607%
+power                                      116.7 mW                 114.5 mW
+cells (check-cells), utilization over L    98,114, 57.4%            90,614, 56.0%
+SLVT share                                 1.5%                     1.0%
+=========================================  =======================  =====================
+
+The rebuilt tree took the command's skew from 221.1 to 64.4 ps, under its 80 ps limit, and the
+project's own reading with the SRAM pins from 243.2 to 98.3 ps. No tree pin is over 80 ps. What
+the tree still misses:
+
+- 21 register clock pins read over 50 ps at TT, up to 68.2 ps at
+  ``u_loader.u_hash.out_hash[10]``. Their leaf buffer ``clkbuf_3_4_0_clknet_branch_north_centre_regs``
+  (BUFx16f, 13 flip-flops) stands 24 to 33 um east of its sinks after legalization, and the
+  reading hardly changes between corners (70.2 ps at SS, 68.9 ps at FF), so the leaf wire sets
+  it. On the global routes that net read 48.8 ps.
+- Gate clones drive nets of 50 to 93 um from an ICGx5 and read 40 to 71 ps at their sinks on the
+  global routes. The tree stage's slew pass has no remedy left for a gate at its largest size.
+- The spread with the SRAM pins (98.3 ps) runs from the reference bank SRAMs, clocked first
+  (382.1 ps), to the read-data registers of ``g_bank[4]`` (480.4 ps).
+- 60 trunk nets have wire on M3 or M4 beyond 3 um of pin access, up to 46.6 um on
+  ``clknet_gate_clone_60``.
+
+The setup miss (-3.1 ps, 5 endpoints) and the four data transitions (the read data of
+``g_bank[6]`` bit 98 into ``ext_word`` and ``window_word``, up to 101.9 ps) are what the ECO
+stage's one round left. The command's figures equal the ECO check's own to 0.1 ps.
+
+Project checks on this database (make -k, with the routing and ECO stages held as built):
+
+- Pass: derates, SLVT share and utilization, scan shift through all 8 chains and its broken
+  case, the four-state gate-level run and its unreset case, the SDC views at all 12 mode and
+  corner pairs, the Liberty view (604 stream port arcs within 2%) and its perturbed case, and the
+  clock wire report's cases.
+- Fail: ``check-clocks`` (skew, slews and layers above), ``report-timing`` (setup at
+  ``SS_eol``), ``report-clock-wires`` (219 trunk nets with wire below M5 beyond 1 um of pin
+  access, no mixed net).
+- ``eco-check-broken`` first failed in its own case script: the ECO stage saves its database
+  with the tree still dont-touch, so the threshold swap that spoils a copy was refused
+  (``ODB-0368``). The case script now clears the flag on the one cell that it swaps.
+

@@ -1,12 +1,10 @@
 Known weaknesses
 ================
 
-These are the weaknesses that we know of, by area. The first section is the flow at the head
-of main (the third pass), which has not yet reached sign-off; the rest are of the second pass's
-routed block, the database of the sign-off of record (run signoff-eco-port-open). Of the latter,
-the transitions on the clock tree's nets above the leaves are the one miss of the sign-off
-command, and skew, trunk layers and clock transitions at SS are misses of the project's own
-checks; all four stand in signoff/pending with their figures.
+These are the weaknesses that we know of, by area. The first section is the third pass, whose
+routed database is the sign-off of record (run signoff-third-pass); the rest are of the second
+pass's routed block (run signoff-eco-port-open), kept for its history. Every miss of the record
+stands in signoff/pending with its figure.
 
 Third pass
 ----------
@@ -22,20 +20,36 @@ Third pass
   say so: 16, 19 and 9 trunk nets over the limit (runs grt-third-pass,
   grt-third-pass-routability, grt-third-pass-density), below the notch at the hub where the
   clock's horizontal runs have only M6 (design review, DR-32). With the placement density at
-  0.55 the worst is 3.4 times, on split clones of one net.
-- On the global routes of run grt-third-pass-density the leaves spread over 71 ps (430.9 to
-  501.8 ps) and 56 tree nets are over 40 ps at a sink (worst 83.9 ps), against targets of about
-  60 ps of skew and 40 ps of clock transition. Its placement misses setup by 2.7 ps with ideal
-  clocks (repaired to +5.5 ps by global routing). No tree of the pass was routed in detail.
+  0.55 the worst is 3.4 times, on split clones of one net. The routed run was built with the
+  stop at 6 times (``GRT_DETOUR_RATIO=6.0``), which a clean ``make signoff`` must be given too.
+- The tree of run grt-third-pass-density was routed although it missed its stage targets (about
+  60 ps of skew and 40 ps of clock transition on the global routes; it read 71 ps and 56 nets
+  over 40 ps). On the routed database (run signoff-third-pass) the command's skew is 64.4 ps,
+  but 21 register clock pins read over 50 ps at TT (worst 68.2 ps), 64 tree pins over 50 ps at
+  SS, the spread with the SRAM pins is 98.3 ps, and 60 trunk nets have wire on M3 or M4.
+- A leaf buffer can end up far from its flip-flops: ``clkbuf_3_4_0_clknet_branch_north_centre_regs``
+  stands 24 to 33 um from its 13 sinks after the tree stage's legalization, and sets the worst
+  clock transition (68.2 ps at TT, nearly the same at every corner). The tree stage has no check
+  of a leaf driver's distance from its sinks.
+- Gate clones drive 50 to 93 um nets from an ICGx5 (40 to 71 ps at their sinks on the global
+  routes). A buffer after each gate, or shorter clone spans, would be the next remedy; neither is
+  built.
 - The tree stage leaves 18 to 26 tree nets over 40 ps at a sink on placement estimates after its
   last slew pass; nets driven by an ICGx5 or a BUFx24 that still miss have no further remedy there.
 - The SRAM feeds of the reference banks run 81 to 126 um with one or two BUFx12 repeaters, and
   the leaf balance needs about 1,700 BUFx2 delay cells for a 90th-percentile target (run
   cts-third-pass). Lifting gates is not limited by their enables' slack (DR-30), and the leaf and
   trunk rule alone does not keep trunks off M2 to M4 (DR-31).
-- The post-route ECO stage (``make eco``) has run only up to detailed routing, on the second
-  pass's routed database; its routed result and its after-route stops are untested on a real ECO
-  output. Its per-corner port budgets wrap OpenSTA's ``set_input_delay_cmd`` and
+- The post-route ECO stage ran to the end once (run eco-third-pass, 4,432 s). One round took
+  setup at ``SS_eol`` from -13.1 to -3.1 ps and the data pins over 80 ps from 208 to 4; its
+  estimate on placement parasitics had promised +10.0 ps. The stage has no second round, so it
+  stops on those misses, and ``make final`` then repeats it. The final stage and views of run
+  signoff-third-pass were run with ``flow/stage.py`` on the database it saved, and the project's
+  checks with ``make -o eco``.
+- The ECO stage saves its database with the tree cells and nets still dont-touch (the grt stage
+  clears them before saving). Its broken-input case had to clear the flag on the cell that it
+  spoils.
+- The ECO stage's per-corner port budgets wrap OpenSTA's ``set_input_delay_cmd`` and
   ``set_output_delay_cmd`` and rely on their argument order, and it times the functional mode
   without ``func_static.sdc`` and without scan shift.
 - The tree stage's calls still take bare positional numbers (``clone_clock_gates 40.0 8``,

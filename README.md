@@ -10,7 +10,7 @@ full matches across cycles and picks non-overlapping copies with a lazy selector
 closed flat on ASAP7 at 1.0 GHz for a ten-year long-life grade, in an L-shaped outline with
 19 SRAM macros.
 
-![Routed layout of run signoff-eco-port-open, M1 to M7 and the SRAM outlines, drawn by flow/render_layout.py](runs/layout.png)
+![Routed layout of run signoff-third-pass, M1 to M7 and the SRAM outlines, drawn by flow/render_layout.py](runs/layout.png)
 
 The specification, the interface specification, the integration notes and the design review are
 in doc/. Run records, the table of runs and the list of known weaknesses (runs/weaknesses.rst)
@@ -18,48 +18,50 @@ are in runs/.
 
 ## Status
 
-**Not signed off.** The sign-off of record is run signoff-eco-port-open (runs/signoff.rst):
-SIGNOFF OPEN, 28 checks passed, with one check of the command open (transitions) and three of
-the project's own clock checks failing (skew, trunk layers, clock transitions at SS). All four
-are listed in signoff/pending with their figures. That run is on the database of the second pass:
-the RTL of commit 9408aae, placed and routed by the flow of commit 9d9f04b and repaired by its
-seven routed ECO stages (records at commit 929b01b).
+**Not signed off.** The sign-off of record is run signoff-third-pass (runs/third-pass.rst,
+section Sign-off of the third pass): SIGNOFF OPEN, 26 checks passed, with three checks of the
+command open and three of the project's own clock checks failing. Every miss is listed in
+signoff/pending with its figure and cause:
 
-The flow at the head of main is the third pass, which rebuilds the clock tree at its cause
-(runs/third-pass.rst): the outline is a fixed input, the pins are FIRM inside the die, the
-`core_clk` trunk runs along a row corridor to a hub at the elbow with one branch a region, every
-clock net drives either sequential clock pins or tree cells only, the tree is frozen after its
-stage, global routing stops on trunk detours, and one post-route ECO stage replaces the seven.
-It has run to global routing three times (runs/third-pass.rst). Timing is met there (run
-grt-third-pass-density: setup +5.5 ps at SS_eol, hold +14.9 ps at FF_eol), but the tree is not
-on its targets: trunk nets at the hub below the notch detour up to 3.4 times their length, which
-the stage's detour stop refuses (the runs were read with it relaxed), the leaves spread over
-71 ps on the global routes, and 56 tree nets exceed 40 ps of transition. It has therefore not
-been routed in detail, and no sign-off run exists for it.
+- setup at SS_eol misses by 3.1 ps on 5 endpoints, and 4 data pins are over 80 ps at SS (worst
+  101.9 ps), both left by the ECO stage's one round of repair, which then stopped on them;
+- 21 register clock pins are over 50 ps at TT (worst 68.2 ps), behind a leaf buffer that stands
+  away from its flip-flops;
+- the project's clock checks: skew 98.3 ps with the SRAM pins (the command reads 64.4 ps, which
+  passes), 60 trunk nets with wire on M3 or M4, and 64 tree pins over 50 ps at SS.
+
+That run is on the third pass, which rebuilt the clock tree at its cause: the RTL of commit
+9408aae, placed and routed by the flow of the commit that records the run. It was built with
+the global routing stage's trunk detour stop relaxed (`GRT_DETOUR_RATIO=6.0`, 9 trunk nets over
+1.3 times their pins' tree at the hub), and its final stage and views were run with
+`flow/stage.py` on the database that the ECO stage saved, because that stage stops on its limits
+and `make final` would repeat it. The previous sign-off of record, run signoff-eco-port-open on
+the second pass (records at commit 929b01b), had only transitions open in the command but 221.1 ps
+of skew; its routed ECO stages are no longer in the flow.
 
 RTL freeze: the RTL was frozen at commit 9408aae. An RTL change needs a reason from a report, a
 review or a failing test.
 
-| target | limit | measured (run signoff-eco-port-open unless named) |
+| target | limit | measured (run signoff-third-pass unless named) |
 |---|---|---|
 | function | every bench run passes on the RTL | 16 of 16 items; gate-level 24 of 24 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20; survivors 25, 28, 93, 94, 101, 110 change no checked output (specification, sections Targets and lookup, Selector, Extension reader, Instruction encoder and output, Clocks) |
 | throughput, 8 KB target | 4,000 cycles at 3 positions | 2,753 cycles (bench `FIGURE target_cycles`) |
-| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 98,114 placed (60,754 logic cells by the command's count) |
-| setup, both modes | 0 ps at every corner | met: worst +4.7 ps at SS_eol; output setup +20.0 ps |
-| hold, both modes | 0 ps at every corner | met: worst +3.9 ps at SS_eol, +5.3 ps at FF_eol |
-| port skew | 50 ps | 30.0 ps at SS_eol |
-| clock skew | 80 ps | **missed**: 221.1 ps (the command), 243.2 ps (`make check-clocks`, with the SRAM pins) |
-| clock transition | 50 ps | register clock pins 44.0 ps at TT (the command); **missed** by `make check-clocks`: 152 tree pins over 50 ps at SS, worst 147.4 ps |
-| data transition | 80 ps | **missed**: 18 clock-tree pins over 80 ps at SS, worst 147.4 ps at `clkbuf_split_141/A` |
-| clock layers | trunk on M5 to M7 | **missed**: 125 trunk nets with wire below M5 beyond pin access (`make check-clocks`), 354 with 17 mixed nets (`make report-clock-wires`) |
-| SLVT share | at most 25% | 1.5% |
-| static drop per rail | 2% | 1.737% VDD, 1.736% VSS at 116.7 mW |
-| outline | 323.244 x 215.460 um bounding box, 69,646.2 um2 | as fixed; utilization 57.4% over the L |
-| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged; LVS no open or short over 99,712 nets |
-| timing views | Liberty within 2% of the block | 0.77% worst on the stream ports (runs/timing-report.rst, views of the same database) |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: electrical) |
+| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 90,614 placed (60,754 logic cells by the command's count) |
+| setup, both modes | 0 ps at every corner | **missed** at SS_eol: -3.1 ps on 5 endpoints (TNS -9.9 ps); met elsewhere, SS +44.6 ps |
+| hold, both modes | 0 ps at every corner | met: worst +4.3 ps at TT_eol, +6.3 ps at FF_eol |
+| port skew | 50 ps | 16.2 ps |
+| clock skew | 80 ps | 64.4 ps (the command); **missed** by `make check-clocks` with the SRAM pins: 98.3 ps |
+| clock transition | 50 ps | **missed**: 21 register clock pins over 50 ps at TT, worst 68.2 ps (the command); 64 tree pins over 50 ps at SS, worst 70.2 ps (`make check-clocks`) |
+| data transition | 80 ps | **missed**: 4 data pins over 80 ps at SS, worst 101.9 ps; no clock pin over 80 ps |
+| clock layers | trunk on M5 to M7 | **missed**: 60 trunk nets with wire on M3 or M4 beyond pin access (`make check-clocks`), 219 beyond 1 um and no mixed net (`make report-clock-wires`) |
+| SLVT share | at most 25% | 1.0% |
+| static drop per rail | 2% | 1.354% VDD, 1.607% VSS at 114.5 mW |
+| outline | 323.244 x 215.460 um bounding box, 69,646.2 um2 | as fixed; utilization 56.0% over the L |
+| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged; LVS no open or short over 92,212 nets |
+| timing views | Liberty within 2% of the block | 604 stream port arcs within 2% at SS_eol |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: slack, clocks, electrical) |
 
 ## Tests
 
@@ -97,11 +99,12 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make cts` | trunk to the hub, region branches, region trees, gate clones lifted, SRAM feeds, leaf balance, leaf and trunk nets apart, chains in leaf order | `build/flow/cts/tree.odb` |
 | `make cts-repair` | repair with the tree dont-touch | `build/flow/cts_repair/dme.odb` |
 | `make grt` | global routing, trunk detour stop, repair | `build/flow/grt/dme.odb` |
-| `make route` | detailed routing, fill | `build/flow/drt/dme.odb` |
+| `make route` | detailed routing, fill (12 threads) | `build/flow/drt/dme.odb` |
 | `make eco` | transition, setup and hold repair on the routed database with the tree dont-touch, only the changed nets routed again, checked before and after at each corner as the sign-off times it | `build/flow/eco/dme.odb` |
 | `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=drt` streams the routing stage's database | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS checked against the block, netlists, SPEF per process, one SDC per mode | `build/flow/views/` |
 | `make layout-picture` | the routed layout as a picture | `build/flow/final/layout.png` |
+| `make release-record` | record of a release run from `build/signoff/release`, the stage times and the tool versions | `runs/release.rst` |
 
 The integration notes (doc/integration.rst) describe the views and what each rests on.
 
