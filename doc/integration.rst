@@ -3,14 +3,16 @@ Gebze-DME integration notes
 
 Gebze-DME goes to chip integration as a flat, routed hard block in an L-shaped outline. The
 chip places four copies beside its replication DMA, which sits in the notch that the L leaves
-free. The block is not signed off. In run signoff-eco-port-open the sign-off command gave
-SIGNOFF OPEN with 28 checks passed and one open, the transition check, on 18 clock-tree pins
-over 80 ps at SS (worst 147.4 ps at ``clkbuf_split_141/A``).
+free. The block is not signed off. In run signoff-third-pass the sign-off command gave
+SIGNOFF OPEN with 26 checks passed and three open: setup at SS_eol (-3.1 ps on 5 endpoints),
+transitions (4 data pins over 80 ps at SS, worst 101.9 ps) and the clock transition at the
+register clock pins (21 over 50 ps at TT, worst 68.2 ps).
 
-We take every figure below from that run's routed database (build/flow/final/dme.odb, the
-database of run eco-port) and from the sign-off command's reports of run signoff-eco-port-open,
-unless a line names another run or file. The hand-off views were built from the same database
-for run signoff-eco-port.
+We take the outline, area and clock figures below from that run's routed database
+(build/flow/final/dme.odb, streamed from the ECO stage of run eco-third-pass) and from the
+sign-off command's reports of run signoff-third-pass. The port timing and latency figures are
+still those of the second pass's routed database (run signoff-eco-port-open), where a line says
+so, and will be read again on the database that is signed off.
 
 Outline
 -------
@@ -37,10 +39,10 @@ Bounding box                   69,646.2
 Die (the L)                    52,234.7
 Core over the L                49,926.1
 Macros (19 SRAMs)              16,151.5
-Standard cells, without taps   12,275.7
+Standard cells, without taps   11,830.3
 =============================  ==============
 
-Cells, taps and macros fill 57.4% of the core over the L. The 19 SRAMs are placed in R0 or MY
+Cells, taps and macros fill 56.0% of the core over the L (``make check-cells``). The 19 SRAMs are placed in R0 or MY
 only, since their pins lie on their west edge on M4 in R0 (specification, section Macros, halos
 and channels). The notch holds no cell, wire or shape of the block.
 

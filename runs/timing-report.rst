@@ -2,8 +2,8 @@ Timing report
 =============
 
 The block is timed in both modes at the three process corners, each fresh and at end of life,
-from the routed database of run signoff-eco-port-open (the flow of commit 9d9f04b, streamed from
-the port ECO) and the SS, TT and FF extractions of the hand-off views. Each mode reads the files
+from the routed database of run signoff-third-pass (the third pass, streamed from the ECO stage's
+saved database) and the SS, TT and FF extractions of the hand-off views. Each mode reads the files
 that sign-off reads for it: constraints/func.sdc with constraints/signoff/func_static.sdc
 (``test_mode`` held at 0) for func, and constraints/scan_shift.sdc for scan_shift. Clocks are
 propagated, and recovery, removal and clock gating checks count with setup and hold.
@@ -11,36 +11,43 @@ propagated, and recovery, removal and clock gating checks count with setup and h
 ::
 
     CHECK_DB=build/flow/final/dme.odb CHECK_SPEF=build/flow/views/spef_CORNER/dme_CORNER.spef \
-      CHECK_OUT=build/checks/timing CHECK_JOBS=2 \
-      openroad -no_init -no_splash -exit flow/report_timing.tcl
+      CHECK_OUT=build/checks/timing openroad -no_init -no_splash -exit flow/report_timing.tcl
 
-It ended with ``PASS timing at every corner``. Every total negative slack and every count of
-failing endpoints is zero. The worst slacks in ps, beside those of the sign-off command in run
-signoff-eco-port-open:
+It failed on setup in the functional mode at SS_eol, as the command does:
+
+::
+
+    FAIL setup: func SS_eol worst slack -3.1 ps, under 0 ps, at u_encoder_core.u_extension.compared[10]$_DFFE_PP_/D
+
+The worst slacks in ps, beside those of the sign-off command in run signoff-third-pass. Setup
+at SS_eol has a TNS of -9.9 ps over 5 endpoints; every other TNS is zero.
 
 ==========  ========  ===========  ==========  ===============  ==============
 mode        corner    setup WNS    hold WNS    setup, sign-off  hold, sign-off
 ==========  ========  ===========  ==========  ===============  ==============
-func        SS        +41.7        +26.9       +41.7            +26.9
-func        SS_eol    +4.7         +3.9        +4.7             +3.9
-func        TT        +168.1       +12.4       +168.1           +12.4
-func        TT_eol    +146.6       +7.0        +146.6           +7.0
-func        FF        +210.5       +5.9        +210.5           +5.9
-func        FF_eol    +193.7       +5.3        +193.7           +5.3
-scan_shift  SS        +6,719.2     +27.2       +6,569.8         +27.2
-scan_shift  SS_eol    +6,690.3     +26.2       +6,552.9         +8.2
-scan_shift  TT        +6,788.0     +12.4       +6,677.3         +12.4
-scan_shift  TT_eol    +6,766.9     +11.6       +6,665.5         +10.2
-scan_shift  FF        +6,827.9     +5.9        +6,738.0         +5.9
-scan_shift  FF_eol    +6,811.3     +5.3        +6,728.8         +5.3
+func        SS        +44.6        +24.1       +44.6            +24.1
+func        SS_eol    -3.1         +7.7        -3.1             +7.7
+func        TT        +148.1       +16.3       +148.1           +16.3
+func        TT_eol    +128.3       +4.3        +128.3           +4.3
+func        FF        +202.6       +13.9       +202.6           +13.9
+func        FF_eol    +185.7       +6.3        +185.7           +6.3
+scan_shift  SS        +6,697.9     +24.3       +6,600.8         +24.1
+scan_shift  SS_eol    +6,671.3     +8.0        +6,585.9         +7.7
+scan_shift  TT        +6,778.4     +17.3       +6,692.1         +16.3
+scan_shift  TT_eol    +6,759.2     +5.3        +6,680.5         +4.3
+scan_shift  FF        +6,823.2     +14.2       +6,744.4         +13.9
+scan_shift  FF_eol    +6,808.1     +8.8        +6,736.8         +6.3
 ==========  ========  ===========  ==========  ===============  ==============
 
 The report lists the worst path of each mode, corner and side, and keeps the three worst paths
 of each path group in full under sessions/. The binding paths in the functional mode::
 
-    func       SS_eol  setup       4.7  u_encoder_core.u_extension.returned[34]$_DFFE_PP_/QN -> u_encoder_core.u_extension.compared[14]$_DFFE_PP_/D
-    func       SS_eol  hold        3.9  m_axis_tready -> u_out_fifo.buffer_count[0]$_SDFF_PP0_/D
-    func       FF_eol  hold        5.3  u_packer.held_data[41]$_SDFFE_PP0P_/QN -> u_out_fifo.marker_head[1]$_SDFFE_PP0P_/SI
+    func       SS_eol  setup      -3.1  u_encoder_core.u_extension.returned[35]$_DFFE_PP_/QN -> u_encoder_core.u_extension.compared[10]$_DFFE_PP_/D
+    func       TT_eol  hold        4.3  u_encoder_core.u_lookup.u_window_buffer.g_slot[5].word[11]$_DFF_P_/QN -> u_encoder_core.u_lookup.u_ring.lengths[3][7]$_DFFE_PP_/SI
+    func       FF_eol  hold        6.3  u_encoder_core.u_selector.ev_close_len[2]$_DFF_P_/QN -> u_encoder.event_close_len[2]$_DFF_P_/D
+
+The sections below were written on the database of run signoff-eco-port-open (second pass) and
+still describe the script and the shift mode.
 
 Script changes
 --------------
