@@ -286,7 +286,7 @@ the tree still misses:
 
 - 21 register clock pins read over 50 ps at TT, up to 68.2 ps at
   ``u_loader.u_hash.out_hash[10]``. Their leaf buffer ``clkbuf_3_4_0_clknet_branch_north_centre_regs``
-  (BUFx16f, 13 flip-flops) stands 24 to 33 um east of its sinks after legalization, and the
+  (BUFx16f, 13 flip-flops) stands 24 to 33 um east of its sinks already in the tree stage's database, and the
   reading hardly changes between corners (70.2 ps at SS, 68.9 ps at FF), so the leaf wire sets
   it. On the global routes that net read 48.8 ps.
 - Gate clones drive nets of 50 to 93 um from an ICGx5 and read 40 to 71 ps at their sinks on the

@@ -28,7 +28,7 @@ Third pass
   but 21 register clock pins read over 50 ps at TT (worst 68.2 ps), 64 tree pins over 50 ps at
   SS, the spread with the SRAM pins is 98.3 ps, and 60 trunk nets have wire on M3 or M4.
 - A leaf buffer can end up far from its flip-flops: ``clkbuf_3_4_0_clknet_branch_north_centre_regs``
-  stands 24 to 33 um from its 13 sinks after the tree stage's legalization, and sets the worst
+  stands 24 to 33 um from its 13 sinks in the tree stage's own database, and sets the worst
   clock transition (68.2 ps at TT, nearly the same at every corner). The tree stage has no check
   of a leaf driver's distance from its sinks.
 - Gate clones drive 50 to 93 um nets from an ICGx5 (40 to 71 ps at their sinks on the global
