@@ -271,4 +271,12 @@ check-floorplan: place
 test-eco-rounds:
 	$(PYTHON) -m pytest -q tests/test_eco_rounds.py
 
-ci: test-eco-rounds test-model sram-models four-state signoff-function place signoff-early check-floorplan
+# The ECO stage's keep-out strips for router markers against the outline, on an empty block of
+# the L; the unparsed marker line must stop it (FLW-0274).
+test-outline-keepout:
+	CASE=against openroad -no_init -no_splash -exit tests/cases/outline_keepout/run.tcl
+	CASE=pin openroad -no_init -no_splash -exit tests/cases/outline_keepout/run.tcl
+	! CASE=bad openroad -no_init -no_splash -exit tests/cases/outline_keepout/run.tcl > build/outline_keepout_bad.log 2>&1
+	grep -q "FLW-0274" build/outline_keepout_bad.log
+
+ci: test-eco-rounds test-outline-keepout test-model sram-models four-state signoff-function place signoff-early check-floorplan

@@ -542,7 +542,17 @@ if {[info exists ::env(ECO_TRIAL)]} {
   exit
 }
 
+# Markers of the round before against the die's outline get keep-out strips for this detailed
+# route only (flow/outline_keepout.tcl).
+source [file join [file dirname [info script]] outline_keepout.tcl]
+set keepouts [draw_outline_keepouts $block [outline_keepout_strips $block \
+  [read_router_markers [file dirname $from_db]/drc.rpt $dbu]]]
+lappend report "outline_keepouts [llength $keepouts]"
+
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db $stage_dir/routed.odb
 
 # FILL

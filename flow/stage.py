@@ -96,7 +96,7 @@ STAGES = {
         "outputs": ["drt/dme.odb"],
     },
     "eco": {
-        "inputs": ["build/flow/drt/dme.odb", "build/flow/drt/drc.rpt", "flow/eco_rounds.py", "flow/eco.tcl",
+        "inputs": ["build/flow/drt/dme.odb", "build/flow/drt/drc.rpt", "flow/eco_rounds.py", "flow/eco.tcl", "flow/outline_keepout.tcl",
                    "flow/eco_check.tcl", "flow/extract.tcl"] + CONSTRAINTS + COMMON,
         "command": [sys.executable, "flow/eco_rounds.py"],
         "outputs": ["eco/dme.odb", "eco/dme.spef"],
