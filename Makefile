@@ -274,6 +274,7 @@ test-eco-rounds:
 # The ECO stage's keep-out strips for router markers against the outline, on an empty block of
 # the L; the unparsed marker line must stop it (FLW-0274).
 test-outline-keepout:
+	mkdir -p build
 	CASE=against openroad -no_init -no_splash -exit tests/cases/outline_keepout/run.tcl
 	CASE=pin openroad -no_init -no_splash -exit tests/cases/outline_keepout/run.tcl
 	! CASE=bad openroad -no_init -no_splash -exit tests/cases/outline_keepout/run.tcl > build/outline_keepout_bad.log 2>&1

@@ -6,7 +6,12 @@
 # CASE=bad: an unparsed marker line stops the round (FLW-0274).
 set here [file dirname [file normalize [info script]]]
 source [file join $here .. .. .. flow outline_keepout.tcl]
-set platform $::env(FLOW_HOME)/platforms/asap7
+# The flow's home as flow/stage.py takes it.
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne ""} {
+  set flow_home $::env(FLOW_HOME)
+}
+set platform $flow_home/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_verilog $here/block.v
