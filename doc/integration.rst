@@ -3,16 +3,15 @@ Gebze-DME integration notes
 
 Gebze-DME goes to chip integration as a flat, routed hard block in an L-shaped outline. The
 chip places four copies beside its replication DMA, which sits in the notch that the L leaves
-free. The block is not signed off. In run signoff-third-pass the sign-off command gave
-SIGNOFF OPEN with 26 checks passed and three open: setup at SS_eol (-3.1 ps on 5 endpoints),
-transitions (4 data pins over 80 ps at SS, worst 101.9 ps) and the clock transition at the
-register clock pins (21 over 50 ps at TT, worst 68.2 ps).
+free. The block is not signed off. In run signoff-fourth-pass the sign-off command gave
+SIGNOFF PASS with 29 checks passed, but three of the project's own clock checks miss (52 trunk
+clock nets with wire on M2 to M4, one tree pin at 54.5 ps against 50 ps, and the global routing
+stage's trunk detour stop relaxed), and that database was made with the ECO stage held as built
+after its two rounds ran two versions of its script (README, section Status).
 
-We take the outline, area and clock figures below from that run's routed database
-(build/flow/final/dme.odb, streamed from the ECO stage of run eco-third-pass) and from the
-sign-off command's reports of run signoff-third-pass. The port timing and latency figures are
-still those of the second pass's routed database (run signoff-eco-port-open), where a line says
-so, and will be read again on the database that is signed off.
+We take the outline, area, clock and port figures below from that run's routed database
+(build/flow/final/dme.odb, streamed from the ECO stage of run eco-fourth-pass) and from the
+sign-off command's reports of run signoff-fourth-pass.
 
 Outline
 -------
@@ -39,10 +38,10 @@ Bounding box                   69,646.2
 Die (the L)                    52,234.7
 Core over the L                49,926.1
 Macros (19 SRAMs)              16,151.5
-Standard cells, without taps   11,830.3
+Standard cells, without taps   11,751.9
 =============================  ==============
 
-Cells, taps and macros fill 56.0% of the core over the L (``make check-cells``). The 19 SRAMs are placed in R0 or MY
+Cells, taps and macros fill 55.9% of the core over the L (``make check-cells``). The 19 SRAMs are placed in R0 or MY
 only, since their pins lie on their west edge on M4 in R0 (specification, section Macros, halos
 and channels). The notch holds no cell, wire or shape of the block.
 
@@ -152,17 +151,22 @@ specification, section Timing at the pins, gives the same budgets.
 The stream and scan delays count from the clock pin of the register nearest the block's mean
 clock arrival (``at_mean_arrival`` of the sign-off command's SDC helper). The block therefore
 expects the registers on the other side of each interface to be clocked at that mean. In the
-view SDC and in run signoff-eco-port-open that register is
-``u_encoder_core.u_ref_crossbar.g_bank[4].ext_word[0]`` for ``core_clk``, clocked at 520.3 ps at
-SS_eol, and ``u_reg_front.access_wdata[15]`` for ``reg_clk``, at 97.5 ps. Both clocks carry 30 ps
+view SDC of run signoff-fourth-pass that register is
+``u_encoder_core.u_extension.issued[30]`` for ``core_clk``, nearest the mean arrival of 406.6 ps
+at SS_eol, and ``u_reg_front.reg_rdata[5]`` for ``reg_clk``, nearest 88.1 ps. Both clocks carry 30 ps
 of setup and 10 ps of hold uncertainty.
 
 constraints/boundary.sdc drives every input, the clock pins included, from a
 ``BUFx2_ASAP7_75t_L`` (``set_driving_cell``) and loads every output with 4 fF (``set_load``).
 The sign-off configuration holds every port to the same driver and load.
 
-The worst slack at the ports in run signoff-eco-port-open, setup at SS_eol and hold at its
-worst corner:
+The worst slack at the ports on the database of run signoff-fourth-pass, setup at SS_eol and
+hold at its worst corner, read one mode and corner a session with the files that sign-off reads
+and the hand-off SPEF (a script kept outside the repository, on the session of
+flow/report_timing.tcl). The functional rows read all six corners; the shift rows SS_eol, FF and
+FF_eol. In the shift mode the project's timer leaves the flip-flops behind clock gates untimed
+(runs/timing-report.rst, section Shift mode against sign-off), so those rows can read more than
+the command, which gives +6,652.9 ps of shift setup at SS_eol.
 
 .. list-table::
    :header-rows: 1
@@ -172,37 +176,38 @@ worst corner:
      - Setup, SS_eol
      - Hold
    * - ``s_axis_*`` inputs
-     - +112.1 ps (``s_axis_tdata[47]``)
-     - +17.1 ps at FF_eol (``s_axis_tkeep[6]``)
+     - +219.5 ps (``s_axis_tlast``)
+     - +14.6 ps at FF_eol (``s_axis_tdata[30]``)
    * - ``s_axis_tready``
-     - +20.0 ps
-     - +61.3 ps at FF_eol
+     - +54.5 ps
+     - +92.4 ps at FF_eol
    * - ``m_axis_tready``
-     - +68.3 ps
-     - +3.9 ps at SS_eol
+     - +6.8 ps
+     - +32.7 ps at FF_eol
    * - ``m_axis_*`` outputs
-     - +119.4 ps (``m_axis_tdata[3]``)
-     - +55.8 ps at FF_eol (``m_axis_tlast``)
+     - +82.8 ps (``m_axis_tvalid``)
+     - +35.8 ps at FF_eol (``m_axis_tkeep[7]``)
    * - Register port inputs
-     - +39,889.1 ps against the 40 ns bound
+     - +39,885.1 ps against the 40 ns bound
      - cut
    * - Register port outputs
-     - +39,786.6 ps (``reg_ack``)
+     - +39,788.6 ps (``reg_ack``)
      - cut
    * - Resets
-     - recovery +9,938.0 ps (``core_rst_n``)
+     - recovery +9,957.5 ps (``core_rst_n``)
      - cut
    * - ``scan_in``, shift mode
-     - +6,608.5 ps
-     - +6.0 ps at FF_eol (``scan_in[6]``)
+     - +6,661.8 ps (``scan_in[1]``)
+     - +18.5 ps at FF_eol (``scan_in[0]``)
    * - ``scan_out``, shift mode
-     - +6,552.9 ps (``scan_out[5]``)
-     - +52.7 ps at FF (``scan_out[0]``)
+     - +6,818.6 ps (``scan_out[0]``)
+     - +56.4 ps at FF (``scan_out[0]``)
 
-The two thin margins are the hold of ``m_axis_tready`` into the output FIFO (+3.9 ps) and the
-output setup of ``s_axis_tready`` (+20.0 ps), whose path starts at the core reset synchronizer.
-The chip must meet the budgets on its own side, since the block has no more to give on these
-two paths.
+The thin margin is the setup of ``m_axis_tready`` into the output FIFO's counters (+6.8 ps at
+SS_eol), the block's worst setup path at every corner. The output setup of ``s_axis_tready``
+(+54.5 ps) and of ``m_axis_tvalid`` (+82.8 ps) start at the core reset synchronizer. The chip
+must meet the budgets on its own side, since the block has little more to give on
+``m_axis_tready``.
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` leave their flip-flops through an AND with
 their domain's synchronized reset, so they fall as their reset pin asserts. The Liberty view
@@ -218,26 +223,28 @@ clock. ``core_clk`` runs at 1.0 GHz in function and ``reg_clk`` at 100 MHz, asyn
 In scan shift both run at 100 MHz from their pins.
 
 The mean arrival at the register clock pins, the block's insertion delay, is the command's
-figure of run signoff-eco-port-open. The last column is the port skew, the worst offset of a
-``core_clk`` port register from that mean (limit 50 ps, ``u_out_fifo.words_out[6]`` at every
-corner, 0 of 186 port registers over).
+figure of run signoff-fourth-pass. The last column is the port skew in the functional mode, the
+worst offset of a ``core_clk`` port register from that mean (limit 50 ps, 0 of 186 port
+registers over; ``u_out_fifo.m_axis_tdata[40]`` at SS and SS_eol, ``m_axis_tdata[45]`` at the
+others). In scan shift the worst is 24.2 ps at SS_eol, the command's figure.
 
 =========  ==============  ==============  ===================
 Corner     ``core_clk``    ``reg_clk``     port skew
 =========  ==============  ==============  ===================
-SS         509.2 ps        95.3 ps         30.1 ps
-SS_eol     520.3 ps        97.4 ps         30.0 ps
-TT         394.4 ps        73.3 ps         30.6 ps
-TT_eol     402.6 ps        74.9 ps         30.6 ps
-FF         328.9 ps        60.9 ps         30.8 ps
-FF_eol     335.4 ps        62.1 ps         30.8 ps
+SS         397.4 ps        86.1 ps         19.8 ps
+SS_eol     406.6 ps        88.1 ps         20.3 ps
+TT         301.9 ps        65.3 ps         14.6 ps
+TT_eol     308.6 ps        66.7 ps         14.9 ps
+FF         247.8 ps        53.5 ps         11.4 ps
+FF_eol     253.1 ps        54.6 ps         11.7 ps
 =========  ==============  ==============  ===================
 
 The Liberty view states the insertion delay at SS_eol as clock tree paths. For a rising edge at
-the pin it gives 409.1 ps at the earliest and 732.1 ps at the latest register of ``core_clk``,
-and 75.5 ps and 95.7 ps for ``reg_clk``. Skew over every clock pin is 221.1 ps by the command's
-figure, against the 80 ps of the specification. Clock transitions at the 9,691 register clock
-pins are at most 44.0 ps at TT.
+the pin it gives 329.5 ps at the earliest and 460.7 ps at the latest register of ``core_clk``,
+and 67.6 ps and 85.2 ps for ``reg_clk``. Skew over the register clock pins is 52.8 ps by the
+command's figure, and 69.3 ps with the SRAM clock pins (``make check-clocks`` at SS_eol), against
+the 80 ps of the specification. Clock transitions at the 9,691 register clock pins are at most
+26.5 ps at TT.
 
 Resets
 ------
@@ -285,8 +292,8 @@ Chain 0 holds the register port's front end and is the only chain on ``reg_clk``
 ``scan_en`` is 1, which also opens every clock gate, ``test_mode`` is 1, which makes each
 synchronized reset follow its pin, and both clocks run at 100 MHz. A full load takes 1,374
 shift cycles. In function ``test_mode`` and ``scan_en`` must be 0, and ``scan_out`` has no
-meaning. The scan-shift simulation through all eight chains passed on this database in run
-signoff-eco-port.
+meaning. The scan-shift simulation through all eight chains passed on the database of run
+signoff-fourth-pass (``make -o eco scan-shift``, 9,685 scan flip-flops, all on chains).
 
 The sign-off configuration lists the resets of the shift mode as held by the tester (its reason
 for that crossing reads "the tester holds both resets during shift"), so the chip's test
@@ -323,35 +330,39 @@ VDD straps, 486 points on 18 VSS straps), the sign-off configuration reads them 
 ``[power]`` sources of signoff/dme.sources.toml, and sign-off requires the committed copy to
 match the one that the final stage writes.
 
-In run signoff-eco-port-open the static drop at TT, with ideal supplies at those points and the
-bench's workload at 116.7 mW (86.6 mW of it in the SRAMs), was 1.737% on VDD (12.2 mV at
-``clkbuf_sram_15_1``, (131.49, 85.05) um) and 1.736% on VSS, against the 2% limit per rail, or
-14 mV at 0.7 V. The SRAM power is only what the kit's SRAM models and the sign-off
-configuration's estimates state (2.5, 1.5 and 1.0 mW for each 256x128, 256x64 and 256x32), so
-the power and the drop are estimates.
+In run signoff-fourth-pass the static drop at TT, with ideal supplies at those points and the
+bench's workload at 114.4 mW (86.5 mW of it in the SRAMs), was 1.366% on VDD (9.56 mV at
+``clkbuf_sram_3``, (50.49, 105.03) um) and 1.487% on VSS (10.4 mV at ``u_bucket_bank[2]``,
+(36.04, 84.34) um), against the 2% limit per rail, or 14 mV at 0.7 V. The SRAM power is only
+what the kit's SRAM models and the sign-off configuration's estimates state (2.5, 1.5 and 1.0 mW
+for each 256x128, 256x64 and 256x32), so the power and the drop are estimates.
 
 The chip's drop up to the feed points adds to the block's. If the chip holds the same 2% limit
-from its supply to every cell, the block uses 1.737% of it, and the chip's grid and bumps may
-drop at most 0.263% on VDD and 0.264% on VSS (1.8 mV each) up to every feed point of every
-copy. Four copies draw 466.9 mW on that workload at TT.
+from its supply to every cell, the block uses 1.487% of it at worst, and the chip's grid and
+bumps may drop at most 0.634% on VDD and 0.513% on VSS (4.4 mV and 3.6 mV) up to every feed
+point of every copy. Four copies draw 457.6 mW on that workload at TT.
 
 Layers and keep-outs
 --------------------
 
 Signals may use M1 to M7, and the block routes them on M2 to M7. M8 and M9 carry power only,
 and the command's routing check found no net above M7. Wire by layer in run
-signoff-eco-port-open:
+signoff-fourth-pass:
 
 =====  =========
 Layer  Wire (um)
 =====  =========
-M2     159,101
-M3     252,231
-M4     180,923
-M5     97,798
-M6     124,013
-M7     10,883
+M2     166,049
+M3     235,257
+M4     163,847
+M5     75,790
+M6     139,885
+M7     2,564
 =====  =========
+
+Router markers against the notch's obstruction are kept out by strips inside the die's edge in
+the ECO stage (runs/fourth-pass.rst), so no wire or via of the block comes within the kit's
+wide-metal spacing (72 nm on M4) of the notch.
 
 The LEF abstract blocks the whole L on the metal layers M1 to M9, on Pad and on the device
 layers, in two rectangles: (0, 0) to (323.244, 107.730) and (0, 107.730) to (161.622, 215.460).
@@ -379,7 +390,8 @@ Paths are under build/flow/.
      - What it rests on
    * - Database, DEF
      - final/dme.odb, final/dme.def
-     - The database of run eco-port, SIGNOFF OPEN in run signoff-eco-port-open.
+     - The database of the ECO stage's second round in run eco-fourth-pass, SIGNOFF PASS in run
+       signoff-fourth-pass (streamed with ``make -o eco final``).
    * - GDS
      - final/dme.gds
      - Streamed by flow/gds.py with the platform's layer map. The fakeram macros ship no layout
@@ -477,6 +489,6 @@ Not run
 No chip-level placement, routing or timing of the four copies has been made. The LEF
 abstract and the Liberty view read without error in OpenROAD, but no chip-level tool has placed
 the abstract. The views stage compares every stream-port arc of the Liberty view with the
-routed block's own timing at SS_eol and fails on a difference over 2% (0.77% worst on the
-database of run signoff-eco-port-open); no flat chip timing has been run against it. The
+routed block's own timing at SS_eol and fails on a difference over 2% (0.99% worst on the
+database of run signoff-fourth-pass); no flat chip timing has been run against it. The
 Liberty view covers the functional mode at SS_eol only; scan shift is given by its SDC view.

@@ -197,6 +197,9 @@ grt-fourth-centred             grt          +0.3      0         +14.0    445.3 t
 grt-fourth-clones              grt          +5.5      0         +14.8    438.1 to 519.0    7 nets > 40 ps   4 (1.7x), stop at 6x
 grt-fourth-pass                grt          +5.9      0         +14.7    438.3 to 523.7    9 nets > 40 ps   5 (1.7x), stop at 6x
 drt-fourth-pass                drt          -10.6     -44.1     +3.7     405.3 to 474.4    1 (53.8 ps)      48 nets on M3/M4
+eco-fourth-pass (1)            eco          -6.4      -7.1      +6.6     not read          1 (54.5 ps)      not read
+eco-fourth-pass (2)            eco          +6.8      0         +5.6     not read          1 (54.5 ps)      not read
+signoff-fourth-pass            final        +6.8      0         +5.6     405.2 to 474.5    1 (54.5 ps)      52 nets on M2-M4
 =============================  ===========  ========  ========  =======  ================  ===============  ==================
 
 The clock slew of cts-third-pass and cts-repair-third-pass is ``make check-clocks-cts`` on the
@@ -211,4 +214,7 @@ eco-rounds-third-pass (2) is the ECO stage's own check after its second round (t
 stopped in its third, runs/third-pass.rst, section The ECO stage in rounds). The grt-fourth rows
 are the fourth pass's tree trials on global routes (runs/fourth-pass.rst); on the tree stage's
 database, run grt-fourth-pass reads 56.2 ps of spread with the SRAM pins (``make
-check-clocks-cts``).
+check-clocks-cts``). Rows eco-fourth-pass (1) and (2) are the ECO stage's own check after
+each of its two rounds on the fourth pass (runs/fourth-pass.rst, section The ECO stage); row
+signoff-fourth-pass is the command's run on the database of its second round (SIGNOFF PASS), with
+the spread, the clock slew and the trunk layers from ``make check-clocks``.

@@ -543,3 +543,26 @@ The open items, each on signoff/pending::
 The command's skew is 64.4 ps (221.1 ps in run signoff-eco-port-open), port skew 16.2 ps, DRC
 has no marker in the 258 rules judged (93,745 stock markers), and LVS finds no open and no short
 over 92,212 nets. Static drop is 1.354% on VDD and 1.607% on VSS at 114.5 mW.
+
+Run signoff-fourth-pass
+-----------------------
+
+``signoff run signoff/dme.toml --record -j 8 --out build/signoff/full`` on the fourth pass's
+routed database: the tree of run grt-fourth-pass, routed by ``make route`` (run
+drt-fourth-pass) and repaired by two rounds of the ECO stage (run eco-fourth-pass), streamed by
+``make -o eco final views`` on the flow of commit 7a765cf, with signoff/pending holding only the
+project's own rows. About 29 minutes. The record, with the figures of every corner, is in
+runs/fourth-pass.rst, section Sign-off of the fourth pass. Its verdict::
+
+    SIGNOFF PASS dme: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is met at every corner in both modes (worst +6.8 ps at ``SS_eol``) and hold too (worst
++5.6 ps at ``FF_eol``). The command's skew is 52.8 ps, port skew 24.2 ps, the worst register
+clock pin 26.5 ps at TT and the worst data pin 72.0 ps at SS. DRC has no marker in the 258 rules
+judged (93,814 stock markers), and LVS finds no open and no short over 91,753 nets. Static drop is
+1.366% on VDD and 1.487% on VSS at 114.4 mW. runs/signoff.csv took the run's 20 figures.
+
+The command's pass is not the project's sign-off: three of the project's own clock checks miss
+(trunk layers, one tree pin over 50 ps, the trunk detour stop), and the ECO stage's two rounds
+ran two versions of its script, so a clean build of the head does not remake this database
+(signoff/pending).

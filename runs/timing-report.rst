@@ -2,49 +2,53 @@ Timing report
 =============
 
 The block is timed in both modes at the three process corners, each fresh and at end of life,
-from the routed database of run signoff-third-pass (the third pass, streamed from the ECO stage's
-saved database) and the SS, TT and FF extractions of the hand-off views. Each mode reads the files
-that sign-off reads for it: constraints/func.sdc with constraints/signoff/func_static.sdc
-(``test_mode`` held at 0) for func, and constraints/scan_shift.sdc for scan_shift. Clocks are
-propagated, and recovery, removal and clock gating checks count with setup and hold.
+from the routed database of run signoff-fourth-pass (the fourth pass, streamed from the ECO
+stage's saved database by ``make -o eco final``) and the SS, TT and FF extractions of the
+hand-off views. Each mode reads the files that sign-off reads for it: constraints/func.sdc with
+constraints/signoff/func_static.sdc (``test_mode`` held at 0) for func, and
+constraints/scan_shift.sdc for scan_shift. Clocks are propagated, and recovery, removal and clock
+gating checks count with setup and hold.
 
 ::
 
     CHECK_DB=build/flow/final/dme.odb CHECK_SPEF=build/flow/views/spef_CORNER/dme_CORNER.spef \
       CHECK_OUT=build/checks/timing openroad -no_init -no_splash -exit flow/report_timing.tcl
 
-It failed on setup in the functional mode at SS_eol, as the command does:
+It passed (``make -o eco report-timing``)::
 
-::
+    PASS timing at every corner, report in build/checks/timing/timing.rpt
 
-    FAIL setup: func SS_eol worst slack -3.1 ps, under 0 ps, at u_encoder_core.u_extension.compared[10]$_DFFE_PP_/D
-
-The worst slacks in ps, beside those of the sign-off command in run signoff-third-pass. Setup
-at SS_eol has a TNS of -9.9 ps over 5 endpoints; every other TNS is zero.
+The worst slacks in ps, beside those of the sign-off command in run signoff-fourth-pass. Every
+TNS is zero.
 
 ==========  ========  ===========  ==========  ===============  ==============
 mode        corner    setup WNS    hold WNS    setup, sign-off  hold, sign-off
 ==========  ========  ===========  ==========  ===============  ==============
-func        SS        +44.6        +24.1       +44.6            +24.1
-func        SS_eol    -3.1         +7.7        -3.1             +7.7
-func        TT        +148.1       +16.3       +148.1           +16.3
-func        TT_eol    +128.3       +4.3        +128.3           +4.3
-func        FF        +202.6       +13.9       +202.6           +13.9
-func        FF_eol    +185.7       +6.3        +185.7           +6.3
-scan_shift  SS        +6,697.9     +24.3       +6,600.8         +24.1
-scan_shift  SS_eol    +6,671.3     +8.0        +6,585.9         +7.7
-scan_shift  TT        +6,778.4     +17.3       +6,692.1         +16.3
-scan_shift  TT_eol    +6,759.2     +5.3        +6,680.5         +4.3
-scan_shift  FF        +6,823.2     +14.2       +6,744.4         +13.9
-scan_shift  FF_eol    +6,808.1     +8.8        +6,736.8         +6.3
+func        SS        +36.3        +26.3       +36.3            +26.3
+func        SS_eol    +6.8         +9.2        +6.8             +9.2
+func        TT        +135.8       +18.0       +135.8           +18.0
+func        TT_eol    +113.9       +5.8        +113.9           +5.8
+func        FF        +190.8       +13.2       +190.8           +13.2
+func        FF_eol    +174.4       +5.6        +174.4           +5.6
+scan_shift  SS        +6,689.2     +26.3       +6,679.2         +26.3
+scan_shift  SS_eol    +6,661.8     +9.2        +6,652.9         +9.2
+scan_shift  TT        +6,773.5     +18.0       +6,765.5         +18.0
+scan_shift  TT_eol    +6,754.1     +5.8        +6,745.8         +5.8
+scan_shift  FF        +6,821.4     +13.9       +6,813.9         +13.2
+scan_shift  FF_eol    +6,805.1     +6.0        +6,799.3         +5.6
 ==========  ========  ===========  ==========  ===============  ==============
 
 The report lists the worst path of each mode, corner and side, and keeps the three worst paths
 of each path group in full under sessions/. The binding paths in the functional mode::
 
-    func       SS_eol  setup      -3.1  u_encoder_core.u_extension.returned[35]$_DFFE_PP_/QN -> u_encoder_core.u_extension.compared[10]$_DFFE_PP_/D
-    func       TT_eol  hold        4.3  u_encoder_core.u_lookup.u_window_buffer.g_slot[5].word[11]$_DFF_P_/QN -> u_encoder_core.u_lookup.u_ring.lengths[3][7]$_DFFE_PP_/SI
-    func       FF_eol  hold        6.3  u_encoder_core.u_selector.ev_close_len[2]$_DFF_P_/QN -> u_encoder.event_close_len[2]$_DFF_P_/D
+    func       SS_eol  setup       6.8  m_axis_tready -> u_out_fifo.marker_count[2]$_SDFF_PP0_/D
+    func       TT_eol  hold        5.8  u_loader.write_data[12]$_DFF_P_/QN -> u_loader.read_position[14]$_DFFE_PN_/SI
+    func       FF_eol  hold        5.6  u_encoder_core.u_selector.ev_inst_addr[8]$_DFF_P_/QN -> u_encoder_core.u_compare.aln_match_bits[15]$_DFF_P_/SI
+
+In the functional mode the report equals the command at every corner. In the shift mode it reads
+8 to 10 ps more setup slack and up to 0.7 ps more hold slack at FF and FF_eol, for the cause given
+below (section Shift mode against sign-off): the kit's clock gate models stop the rising edge at
+every gate with ``scan_en`` held at 1.
 
 The sections below were written on the database of run signoff-eco-port-open (second pass) and
 still describe the script and the shift mode.
@@ -87,13 +91,14 @@ out and are not a sign-off figure.
 Views of the same database
 --------------------------
 
-The views stage's own checks ran on the same database and extractions. The SDC view of each
-mode (views/sdc/dme_func.sdc and dme_scan_shift.sdc) read without a warning at all six corners,
-and the worst slacks and TNS read with it matched those read with the source files to 0.001 ps
-in all 12 mode and corner pairs (func at SS_eol: setup +4.686 ps, hold +3.860 ps). The Liberty
-view at SS_eol was checked against the block's own timing on 152 setup, 152 hold and 300
-clock-to-output arcs of the stream ports: the worst difference was 0.00% on the input arcs and
-0.77% on the outputs, against the stage's 2% stop. A copy with the input stream budget moved
-from 450 to 440 ps fails the SDC check (FLW-0307, ``make views-sdc-changed``), and a copy of the
-Liberty view with its stream-port arcs 5% longer fails the Liberty check on 604 of 604 arcs
-(FLW-0313, ``make views-liberty-perturbed``). No arc of the model passes through an SRAM.
+The views stage's own checks ran on the same database and extractions (run signoff-fourth-pass).
+The SDC view of each mode (views/sdc/dme_func.sdc and dme_scan_shift.sdc) read without a warning
+at all six corners, and the worst slacks and TNS read with it matched those read with the source
+files to 0.001 ps in all 12 mode and corner pairs (func at SS_eol: setup +6.809 ps, hold +9.205
+ps). The Liberty view at SS_eol was checked against the block's own timing on 152 setup, 152 hold
+and 300 clock-to-output arcs of the stream ports: the worst difference was 0.00% on the input
+arcs and 0.99% on the outputs, against the stage's 2% stop. No arc of the model has its worst
+path start or end at an SRAM. The checks' bad inputs (a copy with the input stream budget moved
+from 450 to 440 ps, FLW-0307, ``make views-sdc-changed``; a copy of the Liberty view with its
+stream-port arcs 5% longer, FLW-0313, ``make views-liberty-perturbed``) are run in the same make
+call; their outcome is in runs/fourth-pass.rst, section Project checks of the fourth pass.

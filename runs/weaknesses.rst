@@ -1,10 +1,44 @@
 Known weaknesses
 ================
 
-These are the weaknesses that we know of, by area. The first section is the third pass, whose
-routed database is the sign-off of record (run signoff-third-pass); the rest are of the second
-pass's routed block (run signoff-eco-port-open), kept for its history. Every miss of the record
-stands in signoff/pending with its figure.
+These are the weaknesses that we know of, by area. The first section is the fourth pass, whose
+routed database the sign-off command passed (run signoff-fourth-pass); the third pass's section
+follows, then those of the second pass's routed block (run signoff-eco-port-open), kept for their
+history. Every open item of the project stands in signoff/pending with its figure.
+
+Fourth pass
+-----------
+
+- The database of run signoff-fourth-pass is not what a clean build of the head makes. The ECO
+  stage's first round ran without the outline keep-outs and its second round with them (commit
+  98d2c86 came in while the first round ran); make takes the stage as out of date and would run
+  it again, with the keep-outs from its first round. The final stage, the views, the sign-off run
+  and the project's checks were made with ``make -o eco``.
+- 52 trunk clock nets have wire on M2 to M4 beyond pin access (430.3 um in all, up to 42.6 um on
+  ``clknet_split_2``). Their horizontal runs are on M4 already in the global routes (45 trunk
+  nets with M2 to M4 guides longer than one routing tile in the database of run
+  grt-fourth-pass, read by a script kept outside the repository). OpenROAD's global router holds
+  to the clock layers only the clock nets that reach no register clock pin, and takes a clock
+  gate's ``CLK`` for one, so every net that feeds a gate is routed as a leaf, while the project's
+  check counts it as trunk. Nets that drive only buffers reach M4 too (``clknet_split_2``), and
+  not for want of M6 capacity (runs/fourth-pass.rst, section Global routes of the trunk nets);
+  that cause is not settled. The global routing stage has no stop on it; the project's check
+  sees it only after detailed routing.
+- One tree pin is over 50 ps: the input of ``clkbuf_split_47`` (54.5 ps at SS), driven by
+  ``clknet_split_59``, the trunk net with the worst detour on the global routes (1.7 times its
+  pins' tree) and 32.9 um of wire on M2 to M4. The ECO stage does not edit the tree.
+- The fourth pass was routed with the trunk detour stop relaxed to 6 times, as the third; 5 trunk
+  nets are over 1.3 times.
+- The ECO's repair sizes on placement estimates: after each round the routed setup at
+  ``SS_eol`` came out 16.8 ps and 3.5 ps below its estimate. Its 10 ps setup margin covered the
+  second round only.
+- The outline keep-outs are drawn only from the markers of the round before, so a marker against
+  the edge that a round's own route makes is left for the next round; on the fourth pass it was
+  the routing stage's marker. A strip is not drawn over a pin, so a marker beside a notch pin has
+  no remedy.
+- The worst setup path at every corner is now an input budget path (``m_axis_tready`` into the
+  output FIFO's counters, +6.8 ps at ``SS_eol``), which rests on the interface budgets of the
+  specification rather than on the block's own logic.
 
 Third pass
 ----------

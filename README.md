@@ -10,7 +10,7 @@ full matches across cycles and picks non-overlapping copies with a lazy selector
 closed flat on ASAP7 at 1.0 GHz for a ten-year long-life grade, in an L-shaped outline with
 19 SRAM macros.
 
-![Routed layout of run signoff-third-pass, M1 to M7 and the SRAM outlines, drawn by flow/render_layout.py](runs/layout.png)
+![Routed layout of run signoff-fourth-pass, M1 to M7 and the SRAM outlines, drawn by flow/render_layout.py](runs/layout.png)
 
 The specification, the interface specification, the integration notes and the design review are
 in doc/. Run records, the table of runs and the list of known weaknesses (runs/weaknesses.rst)
@@ -18,72 +18,56 @@ are in runs/.
 
 ## Status
 
-**Not signed off.** The sign-off of record is run signoff-third-pass (runs/third-pass.rst,
-section Sign-off of the third pass; flow of commit e93b1db): SIGNOFF OPEN, 26 checks passed,
-with three checks of the command open and three of the project's own clock checks failing.
-Every miss is listed in signoff/pending with its figure and cause:
+**Not signed off.** The sign-off command passes on the fourth pass: run signoff-fourth-pass gave
+SIGNOFF PASS with 29 checks passed (runs/fourth-pass.rst, section Sign-off of the fourth pass;
+flow of commit 7a765cf). The block is still not signed off as this project defines it, for four
+items that signoff/pending lists with their figures and causes:
 
-- setup at SS_eol misses by 3.1 ps on 5 endpoints, and 4 data pins are over 80 ps at SS (worst
-  101.9 ps), both left by the ECO stage's first round of repair;
-- 21 register clock pins are over 50 ps at TT (worst 68.2 ps), behind a leaf buffer that stands
-  away from its flip-flops;
-- the project's clock checks: skew 98.3 ps with the SRAM pins (the command reads 64.4 ps, which
-  passes), 60 trunk nets with wire on M3 or M4, and 64 tree pins over 50 ps at SS.
+- `clock_layers`: 52 trunk clock nets have wire on M2 to M4 beyond pin access (430.3 um in all,
+  up to 42.6 um), against trunks on M5 to M7 (`make check-clocks`). Their horizontal runs lie on
+  M4 already in the global routes; why the global router leaves the clock layer range for them
+  is not settled.
+- `clock_slew_ss`: one clock-tree pin, the input of `clkbuf_split_47`, reads 54.5 ps at SS
+  against 50 ps (`make check-clocks`). No register clock pin is over 50 ps.
+- `clock_detours`: the pass was routed with the global routing stage's trunk detour stop
+  relaxed to 6 times (`GRT_DETOUR_RATIO=6.0`); 5 trunk nets are over 1.3 times their pins' tree,
+  worst 1.7 times.
+- `eco_limits`: the ECO stage met every limit in two rounds, but its two rounds ran two versions
+  of its script (the outline keep-outs came in while the first ran), so a clean `make signoff` of
+  the head runs the stage again and does not remake this database. The final stage, the views,
+  the sign-off run and the project's checks were made with `make -o eco`.
 
-That run is on the third pass, which rebuilt the clock tree at its cause: the RTL of commit
-9408aae, placed and routed by the flow of the commit that records the run. It was built with
-the global routing stage's trunk detour stop relaxed (`GRT_DETOUR_RATIO=6.0`, 9 trunk nets over
-1.3 times their pins' tree at the hub), and its final stage and views were run with
-`flow/stage.py` on the database that the ECO stage saved, because that stage stopped on its
-limits and `make final` would repeat it.
-
-Since then (runs/third-pass.rst, section The ECO stage in rounds, and runs/fourth-pass.rst):
-
-- The ECO stage repeats its round, up to three. On the third pass's routed database its second
-  round took setup at SS_eol to -1.2 ps on one endpoint by its own check (run
-  eco-rounds-third-pass); the third round was stopped by hand, so no sign-off ran on it. The
-  four data pins did not move: the repair sizes on placement estimates, which do not see their
-  net's 96 um route round an SRAM column. The head's ECO first puts a repeater halfway along the
-  routed path of such a net; a trial stopped before detailed routing placed both and left no
-  data pin over its limit in its estimate (run eco-trial-detour). No round with it is routed.
-- The fourth pass rebuilds the tree on the same placement: buffers centred among their loads
-  (with a stop on a far leaf driver), gate clones split at macros, and SRAM feeds balanced to
-  the leaf target. Its tree reads 56.2 ps of spread with the SRAM pins and 2 tree pins over
-  50 ps at SS on the tree stage's database (`make check-clocks-cts`), against 86.4 ps and 53
-  pins for the third pass's; on global routes 9 tree nets are over 40 ps (56 before) and 5
-  trunk nets over 1.3 times their pins' tree (run grt-fourth-pass). Routed in detail (run
-  drt-fourth-pass, 2 router markers on one net), it reads 69.0 ps of spread with the SRAM pins
-  and one tree pin over 50 ps (53.8 ps at SS, a buffer input; no register clock pin) by the
-  project's clock check, against 98.3 ps and 64 pins on the third pass's signed-off database;
-  48 trunk nets still have wire on M2 to M4, and setup before any ECO is -10.6 ps at SS_eol. It
-  has no ECO or sign-off run yet.
-
-The head of main builds the fourth pass's tree. The sign-off of record and the table below are
-the third pass's.
+The fourth pass rebuilt the clock tree on the third pass's placement (RTL of commit 9408aae):
+buffers centred among their loads with a stop on a far leaf driver, gate clones split at macros,
+and SRAM feeds balanced to the leaf target. Its ECO stage puts repeaters halfway along routed
+detours and keeps router markers off the die's edge. Against the third pass (run
+signoff-third-pass, SIGNOFF OPEN), setup at SS_eol went from -3.1 to +6.8 ps, the data pins over
+80 ps from 4 to none, the register clock pins over 50 ps at TT from 21 to none, and the spread
+with the SRAM pins from 98.3 to 69.3 ps.
 
 RTL freeze: the RTL was frozen at commit 9408aae. An RTL change needs a reason from a report, a
 review or a failing test.
 
-| target | limit | measured (run signoff-third-pass unless named) |
+| target | limit | measured (run signoff-fourth-pass unless named) |
 |---|---|---|
 | function | every bench run passes on the RTL | 16 of 16 items; gate-level 24 of 24 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20; survivors 25, 28, 93, 94, 101, 110 change no checked output (specification, sections Targets and lookup, Selector, Extension reader, Instruction encoder and output, Clocks) |
 | throughput, 8 KB target | 4,000 cycles at 3 positions | 2,753 cycles (bench `FIGURE target_cycles`) |
-| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 90,614 placed (60,754 logic cells by the command's count) |
-| setup, both modes | 0 ps at every corner | **missed** at SS_eol: -3.1 ps on 5 endpoints (TNS -9.9 ps); met elsewhere, SS +44.6 ps |
-| hold, both modes | 0 ps at every corner | met: worst +4.3 ps at TT_eol, +6.3 ps at FF_eol |
-| port skew | 50 ps | 16.2 ps |
-| clock skew | 80 ps | 64.4 ps (the command); **missed** by `make check-clocks` with the SRAM pins: 98.3 ps |
-| clock transition | 50 ps | **missed**: 21 register clock pins over 50 ps at TT, worst 68.2 ps (the command); 64 tree pins over 50 ps at SS, worst 70.2 ps (`make check-clocks`) |
-| data transition | 80 ps | **missed**: 4 data pins over 80 ps at SS, worst 101.9 ps; no clock pin over 80 ps |
-| clock layers | trunk on M5 to M7 | **missed**: 60 trunk nets with wire on M3 or M4 beyond pin access (`make check-clocks`), 219 beyond 1 um and no mixed net (`make report-clock-wires`) |
-| SLVT share | at most 25% | 1.0% |
-| static drop per rail | 2% | 1.354% VDD, 1.607% VSS at 114.5 mW |
-| outline | 323.244 x 215.460 um bounding box, 69,646.2 um2 | as fixed; utilization 56.0% over the L |
-| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged; LVS no open or short over 92,212 nets |
-| timing views | Liberty within 2% of the block | 604 stream port arcs within 2% at SS_eol |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: slack, clocks, electrical) |
+| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 90,155 placed (60,754 logic cells by the command's count) |
+| setup, both modes | 0 ps at every corner | met: worst +6.8 ps at SS_eol, TNS 0 everywhere |
+| hold, both modes | 0 ps at every corner | met: worst +5.6 ps at FF_eol, +5.8 ps at TT_eol |
+| port skew | 50 ps | 24.2 ps |
+| clock skew | 80 ps | 52.8 ps (the command); 69.3 ps with the SRAM pins (`make check-clocks`) |
+| clock transition | 50 ps | register clock pins: 26.5 ps at TT (the command); **missed** at one tree pin, 54.5 ps at SS (`make check-clocks`) |
+| data transition | 80 ps | 72.0 ps at SS, no pin over |
+| clock layers | trunk on M5 to M7 | **missed**: 52 trunk nets with wire on M2 to M4 beyond pin access, 430.3 um in all (`make check-clocks`) |
+| SLVT share | at most 25% | 1.1% |
+| static drop per rail | 2% | 1.366% VDD, 1.487% VSS at 114.4 mW |
+| outline | 323.244 x 215.460 um bounding box, 69,646.2 um2 | as fixed; utilization 55.9% over the L |
+| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged; LVS no open or short over 91,753 nets |
+| timing views | Liberty within 2% of the block | 604 stream port arcs within 1.0% at SS_eol |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS by the command; the project's own clock checks above and the ECO stage's build are open |
 
 ## Tests
 
@@ -91,7 +75,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the ECO stage's round decision on written verdicts, the model tests, the SRAM model and
+It runs the ECO stage's round decision on written verdicts, its outline keep-outs on an empty
+block of the L, the model tests, the SRAM model and
 four-state benches, the sign-off command's lock, design, bench, mutants and coverage checks, the
 flow through placement, the early sign-off run on the placed database, and the floorplan check
 with its bad cases.
@@ -123,7 +108,7 @@ its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow
 | `make cts-repair` | repair with the tree dont-touch | `build/flow/cts_repair/dme.odb` |
 | `make grt` | global routing, trunk detour stop, repair | `build/flow/grt/dme.odb` |
 | `make route` | detailed routing, fill (12 threads) | `build/flow/drt/dme.odb` |
-| `make eco` | repeaters halfway along detoured data nets over their transition limit, then transition, setup and hold repair on the routed database with the tree dont-touch, only the changed nets routed again, checked before and after at each corner as the sign-off times it; repeated on its own database, up to three rounds, while only repairable limits are missed | `build/flow/eco/dme.odb` |
+| `make eco` | repeaters halfway along detoured data nets over their transition limit, then transition, setup and hold repair on the routed database with the tree dont-touch, only the changed nets and those of the round before's router markers routed again (keep-out strips inside the die's edge beside markers against it), checked before and after at each corner as the sign-off times it; repeated on its own database, up to three rounds, while only repairable limits are missed | `build/flow/eco/dme.odb` |
 | `make final` | checks, GDS with the platform's layer map, bump feed points; `FINAL_FROM=drt` streams the routing stage's database | `build/flow/final/dme.odb`, `dme.gds` |
 | `make views` | LEF abstract of the L, Liberty at aged SS checked against the block, netlists, SPEF per process, one SDC per mode | `build/flow/views/` |
 | `make layout-picture` | the routed layout as a picture | `build/flow/final/layout.png` |
