@@ -131,11 +131,15 @@ check-clocks-cts: cts-repair
 report-timing: views-spef
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=build/checks/timing $(OPENROAD_RUN) flow/report_timing.tcl
 
-.PHONY: report-clock-wires report-clock-wires-cases
+.PHONY: report-clock-wires report-clock-wires-grt report-clock-wires-cases
 
 # Clock wire by layer for trunk, mixed and leaf nets, from the routed wires or else the guides.
 report-clock-wires: final
 	CHECK_DB=$(CHECK_DB) CHECK_OUT=build/checks/clock_wires $(OPENROAD_RUN) flow/report_clock_wires.tcl
+
+# The same report on the global routing stage's guides, hours before detailed routing.
+report-clock-wires-grt: grt
+	CHECK_DB=build/flow/grt/dme.odb CHECK_OUT=build/checks/clock_wires_grt $(OPENROAD_RUN) flow/report_clock_wires.tcl
 
 # The same report on small trees of the kit's cells: the good one passes with one net read from
 # its guides, and a trunk on M3 and M4, a mixed net and a net with neither wire nor guides fail.
@@ -211,7 +215,8 @@ eco-check-broken: eco
 	for id in 263 266 267; do grep -q "FLW-0$$id" $(ECO_BROKEN)/FF_eol.log || exit 1; done
 
 OWN_CHECKS := check-derates check-clocks report-timing check-cells report-detours scan-shift scan-shift-broken \
-	four-state-gate four-state-gate-unreset eco-check-broken report-clock-wires report-clock-wires-cases \
+	four-state-gate four-state-gate-unreset eco-check-broken report-clock-wires report-clock-wires-grt \
+	report-clock-wires-cases \
 	views-sdc-changed views-liberty-perturbed
 
 # FULL SIGN-OFF
