@@ -84,7 +84,7 @@ with its bad cases.
 `make signoff` rebuilds everything from the checkout to the routed database, the GDS and the
 hand-off views, runs `signoff run signoff/dme.toml` in full, and then the project's own checks,
 each with a bad input that must fail: derates, clock slew, skew and layers (`check-clocks`, and
-`check-clocks-cts` on the tree stage's database), clock wire by layer (`report-clock-wires`),
+`check-clocks-cts` on the tree stage's database), clock wire by layer on the routed wires and on the global routing stage's guides (`report-clock-wires`, `report-clock-wires-grt`),
 timing at every corner fresh and aged in both modes (`report-timing`), SLVT share and utilization,
 routed detours, the scan shift simulation through every chain, the four-state gate-level run, the
 SDC and Liberty view checks, and the ECO stage's limits (`eco-check-broken`). It takes several
