@@ -327,7 +327,7 @@ kinds:
 The repairs of the global routing stage route changed nets again incrementally, and the count rose
 from 26 to 45 over them. The global routing stage has no stop on trunk wire below M5 on its
 guides. The project's clock wire report reads guides where a net has no wire, and ``make
-report-clock-wires-grt`` (commit of this record) now runs it on the global routing stage's
+report-clock-wires-grt`` (commit fb2e163) now runs it on the global routing stage's
 database among the project's checks. On run grt-fourth-pass it fails on 32 trunk nets with guides
 below M5 beyond 1 um of pin access (436.6 um on M4, 34.2 on M3, 12.5 on M2), the worst
 ``clknet_split_2`` with 44.5 um, the same nets that fail after detailed routing.
