@@ -322,7 +322,9 @@ kinds:
   and the router disagree on every net that feeds a gate.
 - Nets that drive only buffers (``clknet_split_2``, ``clknet_split_33``, ``clknet_split_59`` and
   leaf-level branch nets of the south-west region), which the router should hold to M5 to M7.
-  Why it does not is not settled.
+  Why it does not is not settled. ``clknet_split_2``'s 21.7 um M4 guide lies in the tile row
+  from y = 115.14 to 115.71 um, which holds no M6 power strap (the nearest, VSS, starts at
+  115.93 um), so M6 was not blocked under it.
 
 The repairs of the global routing stage route changed nets again incrementally, and the count rose
 from 26 to 45 over them. The global routing stage has no stop on trunk wire below M5 on its
