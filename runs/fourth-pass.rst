@@ -308,11 +308,14 @@ Trial                                                    trunk nets with M2 to M
 =======================================================  ========================================
 the stage's settings, first global route only            26 (``clknet_split_2`` 44.5 um)
 the same with M6 given its whole capacity (adjustment 0)  19 (``clknet_split_2`` 44.5 um)
+the clock nets alone (every signal net set special)      25 (``clknet_split_2`` 44.5 um)
 the stage's database after its repairs (grt-fourth-pass)  45 (``clknet_split_2`` 45.0 um)
 =======================================================  ========================================
 
 M6 carries 22% of its capacity over the die in the first trial, and giving it all of its
-capacity moved only 7 nets, none of the worst. The trunk nets with M2 to M4 guides are of two
+capacity moved only 7 nets, none of the worst. With only the 3,002 clock nets routed, and so no
+congestion at all, 25 trunk nets still took M2 to M4 guides, ``clknet_split_2`` the same 44.5
+um: the cause is the layer range that the router gives these nets, not a want of room. The trunk nets with M2 to M4 guides are of two
 kinds:
 
 - Nets that drive a clock gate's ``CLK`` pin (``clknet_split_9``, ``clknet_split_41``,

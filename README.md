@@ -27,7 +27,7 @@ items that signoff/pending lists with their figures and causes:
   up to 42.6 um), against trunks on M5 to M7 (`make check-clocks`). Their horizontal runs lie on
   M4 already in the global routes (32 nets by `make report-clock-wires-grt`). The global router
   takes a clock gate's `CLK` for a register clock pin, so it routes every net that feeds a gate
-  as a leaf; nets that drive only buffers reach M4 too, for a cause not settled.
+  as a leaf; nets that drive only buffers reach M4 too, even when the clock nets are routed alone, for a cause not settled.
 - `clock_slew_ss`: one clock-tree pin, the input of `clkbuf_split_47`, reads 54.5 ps at SS
   against 50 ps (`make check-clocks`). No register clock pin is over 50 ps.
 - `clock_detours`: the pass was routed with the global routing stage's trunk detour stop
