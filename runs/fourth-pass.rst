@@ -263,7 +263,7 @@ defines it, for three of its own checks and one way of building (signoff/pending
   horizontal runs are on M4 already in the global routes: in the database of run grt-fourth-pass,
   45 trunk nets have M2 to M4 guides longer than one routing tile (``clknet_split_2`` 45.0 um,
   ``clknet_split_33`` 37.6 um, the gate net of ``g_bank[2]``'s window 35.9 um), and the detailed
-  router follows its guides. Section Global routes of the trunk nets below gives what two trials
+  router follows its guides. Section Global routes of the trunk nets below gives what three trials
   found of the cause.
 - ``clock_slew_ss``: one tree pin, the input of ``clkbuf_split_47``, reads 54.5 ps at SS (51.7 at
   TT, 51.2 at FF); no register clock pin is over 50 ps.
@@ -298,7 +298,7 @@ bad-input case fails as it must:
 Global routes of the trunk nets
 -------------------------------
 
-Two trials of the global route alone, by a script kept outside the repository, on the tree
+Three trials of the global route alone, by a script kept outside the repository, on the tree
 stage's database (``build/flow/cts_repair/dme.odb``) with the global routing stage's layers,
 adjustments and constraints, counted the trunk nets (those whose loads are only buffer,
 inverter and clock gate inputs) with M2 to M4 guides longer than one routing tile:
