@@ -260,9 +260,12 @@ COUNTER_CLEAR reads 0.
      - STATUS
      - RO
      - 0
-     - bit 0 reference loaded, bit 1 loading a reference, bit 2 encoding (a
-       target in the ring or the pipeline), bit 3 output pending (output FIFO
-       path not empty)
+     - bit 0 reference loaded (0 from the start of a load until it ends),
+       bit 1 loading a reference (a reference waits at the head of the
+       loader's input buffer or is being loaded), bit 2 encoding (a target in
+       the ring, the encoder, the instruction encoder or the packer, not in
+       the output FIFO path), bit 3 output pending (output FIFO path not
+       empty)
    * - 0x08
      - ERRORS
      - RW1C
@@ -300,7 +303,9 @@ COUNTER_CLEAR reads 0.
      - LAZY_MARGIN
      - RW
      - 1
-     - bits 3 to 0, gain by which the next lane must win to defer a match
+     - bits 3 to 0, gain by which the next lane must win to defer a match:
+       it defers when its gain minus the first lane's is at least this, so
+       at 0 an equal gain defers
    * - 0x3C
      - COUNTER_CLEAR
      - WO
@@ -310,7 +315,9 @@ COUNTER_CLEAR reads 0.
      - BYTES_IN
      - RO
      - 0
-     - reference and target bytes kept, as beats are accepted
+     - reference and target bytes kept, counted as the loader takes each beat from its input buffer, up to four
+       beats after the port accepts it, so a COUNTER_CLEAR does not clear the
+       beats still in that buffer
    * - 0x44
      - BYTES_OUT
      - RO
@@ -320,12 +327,16 @@ COUNTER_CLEAR reads 0.
      - REF_DROPPED_BYTES
      - RO
      - 0
-     - reference bytes dropped
+     - reference bytes dropped, counted as the loader takes each beat from its input buffer, up to four
+       beats after the port accepts it, so a COUNTER_CLEAR does not clear the
+       beats still in that buffer
    * - 0x4C
      - TGT_DROPPED_BYTES
      - RO
      - 0
-     - target bytes dropped
+     - target bytes dropped, counted as the loader takes each beat from its input buffer, up to four
+       beats after the port accepts it, so a COUNTER_CLEAR does not clear the
+       beats still in that buffer
    * - 0x50
      - LOOKUPS_DROPPED
      - RO

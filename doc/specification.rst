@@ -306,8 +306,9 @@ The selector decides the window in SEL, whose first position is b.
    The gain takes no account of the address, so copies of equal length have
    equal gains wherever they point.
 4. L0 is the lowest lane >= s with an option. The lazy rule moves the choice
-   to L = L0 + 1 when that lane exists and has an option whose gain exceeds
-   the gain of L0 by at least LAZY_MARGIN. Lane L0 then becomes a literal.
+   to L = L0 + 1 when that lane exists and has an option whose gain minus the
+   gain of L0 is at least LAZY_MARGIN, so at a margin of 0 an equal gain
+   defers. Lane L0 then becomes a literal.
 5. Lanes from s with p < N that the new match does not cover are literals,
    emitted in lane order around the new instruction.
 6. The new match at position p_L replaces the carried match, with its end at
@@ -344,14 +345,14 @@ cycle before the selector decides.
 
 - Request. In a cycle with ``adv`` = 1, when no stream is pending or live,
   the lowest lane of the window in S12 that has a granted candidate with
-  m = 16 requests a stream. Its position must be at or after ``cm_end``
-  unless the carried match is inactive. The stream becomes pending with A
+  m = 16 and, while the carried match is active, a position at or after
+  ``cm_end`` requests a stream. The stream becomes pending with A
   equal to the candidate and T0 equal to the lane's position.
 - Issue. Read 1 is issued in the cycle after the request and read 2 in the
   cycle after that, while the stream is pending or live. Read k >= 3 is
   issued in the first cycle in which the stream is live, read k - 2 has
-  returned 16 matching bytes, T0 + 16k < b + 13P - 16 for the window in SEL,
-  and T0 + 16k < N. At most one read is issued in a cycle, also in a cycle
+  returned 16 matching bytes or returns them at the end of this cycle,
+  T0 + 16k < b + 13P - 16 for the window in SEL, and T0 + 16k < N. At most one read is issued in a cycle, also in a cycle
   without ``adv``. The reach of 13P - 16 bytes past the selector's window
   keeps every read inside the bytes that the hash stage has already brought
   into the window buffer.
@@ -878,7 +879,10 @@ skew with the SRAM pins at every corner and mode on the tree stage's database.
 The register file (settings, status, errors and counters) is in the
 ``core_clk`` domain, and the ``reg_clk`` domain holds only the port's front
 end. These are the crossings, and each is listed under its scheme for
-sign-off, none as static or other.
+sign-off. Besides them, the sign-off configuration lists ``core_rst_n`` and
+``reg_rst_n`` as other in the scan_shift mode, since the tester holds both
+resets during shift, and ``test_mode`` and ``scan_en`` as static, since the
+tester holds them for the whole of a mode.
 
 =============================================  ===============================
 Crossing                                       Scheme
