@@ -214,7 +214,39 @@ eco-check-broken: eco
 	  > $(ECO_BROKEN)/FF_eol.log 2>&1
 	for id in 263 266 267; do grep -q "FLW-0$$id" $(ECO_BROKEN)/FF_eol.log || exit 1; done
 
-OWN_CHECKS := check-derates check-clocks report-timing check-cells report-detours scan-shift scan-shift-broken \
+# The derate check on two bad inputs, each a run-time copy of the constraints and the grade
+# constants: a grade constant that gives the aged SRAM late derate as the fresh one (1.10 at
+# SS_eol), and a corner SDC that drops the SRAM derates. Each must stop the check (FLW-0050) on
+# exactly the derates that it spoils: 2 and 24 rows.
+DERATES_BAD := build/checks/derates_bad
+DERATES_BAD_RUN = STAGE_DIR=$(DERATES_BAD)/$(1)/run DERATE_CONSTRAINTS=$(DERATES_BAD)/$(1)/constraints \
+	$(OPENROAD_RUN) flow/check_derates.tcl > $(DERATES_BAD)/$(1)/log 2>&1
+.PHONY: check-derates-bad
+check-derates-bad: synth
+	rm -rf $(DERATES_BAD)
+	for case in constant sdc; do \
+	  mkdir -p $(DERATES_BAD)/$$case/build/flow/grade $(DERATES_BAD)/$$case/run || exit 1; \
+	  cp -r constraints $(DERATES_BAD)/$$case/ || exit 1; \
+	  cp build/flow/grade/grade.tcl $(DERATES_BAD)/$$case/build/flow/grade/ || exit 1; \
+	done
+	sed -i '/^dict set grade_derate SS_eol /s/sram_late 1.15}/sram_late 1.1}/' \
+	  $(DERATES_BAD)/constant/build/flow/grade/grade.tcl
+	grep -q "^dict set grade_derate SS_eol .*sram_late 1.1}$$" $(DERATES_BAD)/constant/build/flow/grade/grade.tcl
+	sed -i '/dict get $$derate sram_/d' $(DERATES_BAD)/sdc/constraints/corner.sdc
+	! grep -q sram_ $(DERATES_BAD)/sdc/constraints/corner.sdc
+	! $(call DERATES_BAD_RUN,constant)
+	grep -q "FLW-0050" $(DERATES_BAD)/constant/log
+	test "$$(grep -c ' FAIL$$' $(DERATES_BAD)/constant/run/derates.failed.rpt)" = 2
+	test "$$(grep -c '^[a-z_]* *SS_eol *sram_late *1.1000 *1.1500 FAIL$$' $(DERATES_BAD)/constant/run/derates.failed.rpt)" = 2
+	! $(call DERATES_BAD_RUN,sdc)
+	grep -q "FLW-0050" $(DERATES_BAD)/sdc/log
+	test "$$(grep -c ' FAIL$$' $(DERATES_BAD)/sdc/run/derates.failed.rpt)" = 24
+	test "$$(grep -c ' sram_[a-z]* .* FAIL$$' $(DERATES_BAD)/sdc/run/derates.failed.rpt)" = 24
+
+# Every own check, and each one's bad inputs: test-checks gives the clock check, the timing
+# report and the cell check theirs.
+OWN_CHECKS := check-derates check-derates-bad check-clocks check-clocks-cts test-checks report-timing check-cells \
+	report-detours scan-shift scan-shift-broken \
 	four-state-gate four-state-gate-unreset eco-check-broken report-clock-wires report-clock-wires-grt \
 	report-clock-wires-cases \
 	views-sdc-changed views-liberty-perturbed
@@ -272,7 +304,12 @@ check-floorplan: place
 	openroad -python -no_splash -exit flow/check_floorplan.py build/flow/place/dme.odb
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
-# The ECO stage's decision between rounds, on verdicts written by hand.
+# What make signoff runs, read by a dry run: every own check and each one's bad inputs.
+.PHONY: test-signoff-targets
+test-signoff-targets:
+	$(PYTHON) -m pytest -q tests/test_signoff_targets.py
+
+# The ECO stage's decision between rounds, on written verdicts (tests/cases/eco_rounds).
 test-eco-rounds:
 	$(PYTHON) -m pytest -q tests/test_eco_rounds.py
 
@@ -285,4 +322,4 @@ test-outline-keepout:
 	! CASE=bad openroad -no_init -no_splash -exit tests/cases/outline_keepout/run.tcl > build/outline_keepout_bad.log 2>&1
 	grep -q "FLW-0274" build/outline_keepout_bad.log
 
-ci: test-eco-rounds test-outline-keepout test-model sram-models four-state signoff-function place signoff-early check-floorplan
+ci: test-signoff-targets test-eco-rounds test-outline-keepout test-model sram-models four-state signoff-function place signoff-early check-floorplan

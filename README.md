@@ -76,16 +76,19 @@ The test command, which CI runs:
 
     make ci
 
-It runs the ECO stage's round decision on written verdicts, its outline keep-outs on an empty
-block of the L, the model tests, the SRAM model and
+It reads what `make signoff` runs by a dry run (every own check and its bad inputs), runs the
+ECO stage's round decision on written verdicts, its outline keep-outs on an empty block of the L,
+the model tests, the SRAM model and
 four-state benches, the sign-off command's lock, design, bench, mutants and coverage checks, the
 flow through placement, the early sign-off run on the placed database, and the floorplan check
 with its bad cases.
 
 `make signoff` rebuilds everything from the checkout to the routed database, the GDS and the
 hand-off views, runs `signoff run signoff/dme.toml` in full, and then the project's own checks,
-each with a bad input that must fail: derates, clock slew, skew and layers (`check-clocks`, and
-`check-clocks-cts` on the tree stage's database), clock wire by layer on the routed wires and on the global routing stage's guides (`report-clock-wires`, `report-clock-wires-grt`),
+each with a bad input that must fail: derates (`check-derates`, with a wrong grade constant and
+a corner SDC without the SRAM derates in `check-derates-bad`), clock slew, skew and layers
+(`check-clocks`, and `check-clocks-cts` on the tree stage's database, with their bad inputs and
+those of the timing report and the cell check in `test-checks`), clock wire by layer on the routed wires and on the global routing stage's guides (`report-clock-wires`, `report-clock-wires-grt`),
 timing at every corner fresh and aged in both modes (`report-timing`), SLVT share and utilization,
 routed detours, the scan shift simulation through every chain, the four-state gate-level run, the
 SDC and Liberty view checks, and the ECO stage's limits (`eco-check-broken`). It takes several
