@@ -76,6 +76,31 @@ proc path_figures {side} {
     [sta::endpoint_violation_count $side] $endpoint $startpoint]
 }
 
+# The register port's inputs are bounded from their pins, not timed to a clock edge. Each input
+# gives its worst path: slack, arrival at the register and bound (the required time plus the
+# register's setup), or dashes where it reaches no register. CHECK_EXTRA_SDC names a file read
+# after the mode's own, for a bad case.
+proc register_input_figures {} {
+  set period [get_property [get_clocks reg_clk] period]
+  set figures {}
+  foreach port [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}] {
+    set name [get_full_name $port]
+    set paths [find_timing_paths -from $port -path_delay max -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      lappend figures [list $name - - - - - -]
+      continue
+    }
+    set path [lindex $paths 0]
+    set arrival [sta::time_sta_ui [$path data_arrival_time]]
+    set required [sta::time_sta_ui [$path data_required_time]]
+    set bound [expr {$required + [sta::time_sta_ui [$path margin]]}]
+    set slack [sta::time_sta_ui [$path slack]]
+    lappend figures [list $name $slack $arrival $bound [$path is_path_delay] $period \
+                       [get_full_name [get_property $path endpoint]]]
+  }
+  return $figures
+}
+
 if {[info exists ::env(CHECK_SESSION)]} {
   lassign [split $::env(CHECK_SESSION) .] mode corner
   set ::clock_tree_built 1
@@ -94,13 +119,16 @@ if {[info exists ::env(CHECK_SESSION)]} {
   foreach file [dict get $mode_files $mode] {
     read_constraints $root_dir/$file
   }
+  if {[setting CHECK_EXTRA_SDC ""] ne ""} {
+    read_constraints [setting CHECK_EXTRA_SDC ""]
+  }
   set_cmd_units -time ps -capacitance fF
 
   # Recovery, removal and clock gating checks count in setup and hold, as in sign-off.
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
 
-  set result [dict create setup [path_figures max] hold [path_figures min]]
+  set result [dict create setup [path_figures max] hold [path_figures min] register [register_input_figures]]
   set stream [open $out_dir/sessions/$mode.$corner.result w]
   puts $stream $result
   close $stream
@@ -189,6 +217,46 @@ foreach session $sessions {
     }
   }
   puts $report $row
+}
+puts $report ""
+puts $report "Register port inputs: the worst input of each mode and corner against its bound, which may not"
+puts $report "exceed one reg_clk period (arrival, bound and slack in ps)"
+puts $report [format "%-10s %-7s %6s %9s %9s %9s  %s" mode corner inputs arrival bound slack "input -> register"]
+foreach session $sessions {
+  lassign [split $session .] mode corner
+  set result_file $out_dir/sessions/$mode.$corner.result
+  if {![file exists $result_file]} {
+    continue
+  }
+  set stream [open $result_file r]
+  set figures [dict get [read $stream] register]
+  close $stream
+  set worst {}
+  set timed 0
+  foreach row $figures {
+    lassign $row name slack arrival bound path_delay period endpoint
+    if {$slack eq "-"} {
+      continue
+    }
+    incr timed
+    if {!$path_delay} {
+      lappend failures "register inputs: $mode $corner $name is timed to a clock edge, not bounded from its pin"
+    } elseif {$bound > $period + 0.05} {
+      lappend failures [format "register inputs: %s %s %s is bounded to %.1f ps, over one reg_clk period (%.1f ps)" \
+                          $mode $corner $name $bound $period]
+    }
+    if {![llength $worst] || $slack < [lindex $worst 1]} {
+      set worst $row
+    }
+  }
+  if {!$timed} {
+    lappend failures "register inputs: $mode $corner has no bounded path from a register input"
+    puts $report [format "%-10s %-7s %6s" $mode $corner "0/[llength $figures]"]
+    continue
+  }
+  lassign $worst name slack arrival bound
+  puts $report [format "%-10s %-7s %6s %9.1f %9.1f %9.1f  %s -> %s" $mode $corner "$timed/[llength $figures]" \
+                  $arrival $bound $slack $name [lindex $worst 6]]
 }
 puts $report ""
 puts $report "Worst path of each mode, corner and side (full paths in sessions/MODE.CORNER.SIDE.rpt)"

@@ -169,6 +169,21 @@ def test_timing_missing_spef_fails(tmp_path):
     assert re.search(r"^FAIL input: \S+/SS\.spef does not exist$", result.stdout, re.M), result.stdout
 
 
+# REGISTER PORT BOUND
+# One register input bounded to 40 ns, as before the bound of one reg_clk period, must fail; the
+# rest of the report still gives the worst register input against its bound.
+def test_register_input_over_period_fails():
+    result = run("report_timing.tcl", OUT / "timing_register_loose", CHECK_MODES="func", CHECK_CORNERS="SS_eol",
+                 CHECK_EXTRA_SDC=ROOT / "tests" / "cases" / "register_bound" / "loose.sdc", TIMING_SLACK_PS=-1000000)
+    assert result.returncode != 0, result.stdout
+    failures = re.findall(r"^FAIL .*$", result.stdout, re.M)
+    assert failures == ["FAIL register inputs: func SS_eol reg_wdata[3] is bounded to 40000.0 ps, "
+                        "over one reg_clk period (10000.0 ps)"], result.stdout + result.stderr
+    report = (OUT / "timing_register_loose" / "timing.rpt").read_text()
+    assert re.search(r"^func\s+SS_eol\s+26/42\s+\d+\.\d\s+10000\.0\s+\d+\.\d\s+reg_\S+ -> u_reg_front\.\S+$",
+                     report, re.M), report
+
+
 # CELLS
 def test_slvt_share_over_limit_fails():
     result = run("check_cells.tcl", OUT / "cells_lowered", SLVT_PCT=0)
