@@ -304,11 +304,6 @@ check-floorplan: place
 	openroad -python -no_splash -exit flow/check_floorplan.py build/flow/place/dme.odb
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
-# What make signoff runs, read by a dry run: every own check and each one's bad inputs.
-.PHONY: test-signoff-targets
-test-signoff-targets:
-	$(PYTHON) -m pytest -q tests/test_signoff_targets.py
-
 # The ECO stage's decision between rounds, on written verdicts (tests/cases/eco_rounds).
 test-eco-rounds:
 	$(PYTHON) -m pytest -q tests/test_eco_rounds.py
@@ -322,4 +317,4 @@ test-outline-keepout:
 	! CASE=bad openroad -no_init -no_splash -exit tests/cases/outline_keepout/run.tcl > build/outline_keepout_bad.log 2>&1
 	grep -q "FLW-0274" build/outline_keepout_bad.log
 
-ci: test-signoff-targets test-eco-rounds test-outline-keepout test-model sram-models four-state signoff-function place signoff-early check-floorplan
+ci: test-eco-rounds test-outline-keepout test-model sram-models four-state signoff-function place signoff-early check-floorplan

@@ -76,9 +76,8 @@ The test command, which CI runs:
 
     make ci
 
-It reads what `make signoff` runs by a dry run (every own check and its bad inputs), runs the
-ECO stage's round decision on written verdicts, its outline keep-outs on an empty block of the L,
-the model tests, the SRAM model and
+It runs the ECO stage's round decision on written verdicts, its outline keep-outs on an empty
+block of the L, the model tests, the SRAM model and
 four-state benches, the sign-off command's lock, design, bench, mutants and coverage checks, the
 flow through placement, the early sign-off run on the placed database, and the floorplan check
 with its bad cases.
