@@ -5,8 +5,14 @@ import sys
 FACTOR = 20.0
 
 
+# The database escapes only brackets in a hierarchical net name, and the SPEF its dots as well, so
+# names are compared without their escapes.
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def main(source, names_file, target):
-    names = set(open(names_file).read().split())
+    names = {plain(name) for name in open(names_file).read().split()}
     indices = set()
     scaled = 0
     current = None
@@ -14,7 +20,7 @@ def main(source, names_file, target):
         for line in stream:
             if line.startswith("*D_NET "):
                 fields = line.split()
-                current = fields[1] in indices or fields[1] in names
+                current = fields[1] in indices or plain(fields[1]) in names
                 if current:
                     fields[2] = f"{float(fields[2]) * FACTOR:g}"
                     line = " ".join(fields) + "\n"
@@ -27,7 +33,7 @@ def main(source, names_file, target):
                 line = " ".join(fields) + "\n"
             elif current is None and line.startswith("*") and " " in line:
                 index, name = line.rstrip("\n").split(" ", 1)
-                if name in names:
+                if plain(name) in names:
                     indices.add(index)
             out.write(line)
     if scaled != len(names):
