@@ -108,7 +108,7 @@ views-liberty-perturbed: views-liberty
 
 views: final views-lef views-liberty views-netlist views-spef views-sdc
 
-# The routed layout for the README (runs/layout.png is committed from run signoff-eco-port-open).
+# The routed layout for the README (runs/layout.png is committed from run signoff-register-bound).
 layout-picture: final
 	FLOW_THREADS=2 klayout -zz -r flow/render_layout.py -rd gds=build/flow/final/dme.gds -rd png=build/flow/final/layout.png
 

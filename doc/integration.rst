@@ -125,7 +125,7 @@ specification, section Timing at the pins, gives the same budgets.
    * - Register port
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - none
-     - bounded to 40 ns, hold cut
+     - bounded to 10 ns, hold cut
      - bounded to 40 ns, hold cut
    * - Resets
      - ``core_rst_n``, ``reg_rst_n``
@@ -155,6 +155,16 @@ view SDC of run signoff-fourth-pass that register is
 ``u_encoder_core.u_extension.issued[30]`` for ``core_clk``, nearest the mean arrival of 406.6 ps
 at SS_eol, and ``u_reg_front.reg_rdata[5]`` for ``reg_clk``, nearest 88.1 ps. Both clocks carry 30 ps
 of setup and 10 ps of hold uncertainty.
+
+The register port's inputs are bounded to one ``reg_clk`` period, well inside the specification's
+40 ns, because the front end captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` at the third
+``reg_clk`` edge after ``reg_req`` reaches its synchronizer, at least 20 ns after it. A path of at
+most 10 ns from each pin, setup included, leaves the data settled 10 ns before that capture
+whatever ``reg_req``'s own path. The chip may therefore deliver ``reg_we``, ``reg_addr`` and
+``reg_wdata`` at the pins up to 9.5 ns later than ``reg_req``; the 0.5 ns kept back covers the
+synchronizer's sampling window and the skew of ``reg_clk`` between its registers. The outputs keep
+40 ns, since the master samples ``reg_rdata`` at least 40 ns after ``reg_ack`` rises (interface
+specification, section Register handshake).
 
 constraints/boundary.sdc drives every input, the clock pins included, from a
 ``BUFx2_ASAP7_75t_L`` (``set_driving_cell``) and loads every output with 4 fF (``set_load``).

@@ -200,6 +200,11 @@ drt-fourth-pass                drt          -10.6     -44.1     +3.7     405.3 t
 eco-fourth-pass (1)            eco          -6.4      -7.1      +6.6     not read          1 (54.5 ps)      not read
 eco-fourth-pass (2)            eco          +6.8      0         +5.6     not read          1 (54.5 ps)      not read
 signoff-fourth-pass            final        +6.8      0         +5.6     405.2 to 474.5    1 (54.5 ps)      52 nets on M2-M4
+grt-register-bound             grt          +5.1      0         +14.9    444.2 to 527.4    8 nets > 40 ps   5 (1.9x), stop at 6x
+drt-register-bound             drt          -18.1     -53.6     +4.0     not read          2 (ECO check)    not read
+eco-register-bound (1)         eco          -12.2     -23.6     +6.2     not read          2 (54.7 ps)      not read
+eco-register-bound (2)         eco          +7.6      0         +6.0     not read          2 (54.7 ps)      not read
+signoff-register-bound         final        +7.6      0         +6.0     407.8 to 475.1    2 (54.7 ps)      56 nets on M2-M4
 =============================  ===========  ========  ========  =======  ================  ===============  ==================
 
 The clock slew of cts-third-pass and cts-repair-third-pass is ``make check-clocks-cts`` on the
@@ -217,4 +222,7 @@ database, run grt-fourth-pass reads 56.2 ps of spread with the SRAM pins (``make
 check-clocks-cts``). Rows eco-fourth-pass (1) and (2) are the ECO stage's own check after
 each of its two rounds on the fourth pass (runs/fourth-pass.rst, section The ECO stage); row
 signoff-fourth-pass is the command's run on the database of its second round (SIGNOFF PASS), with
-the spread, the clock slew and the trunk layers from ``make check-clocks``.
+the spread, the clock slew and the trunk layers from ``make check-clocks``. The register-bound
+rows are the clean rebuild on the register port's new bound (runs/register-bound.rst), with the
+same figures read the same way; the trunk layer column of its sign-off row counts every trunk net
+with wire below M5 beyond pin access, as ``make check-clocks`` lists them.

@@ -566,3 +566,23 @@ The command's pass is not the project's sign-off: three of the project's own clo
 (trunk layers, one tree pin over 50 ps, the trunk detour stop), and the ECO stage's two rounds
 ran two versions of its script, so a clean build of the head does not remake this database
 (signoff/pending).
+
+Run signoff-register-bound
+--------------------------
+
+``signoff run signoff/dme.toml --record -j 8 --out build/signoff/full`` on the clean rebuild of
+the register port's new bound (runs/register-bound.rst): every stage from synthesis on ran from
+the checkout of commit bc43651, the ECO stage's two rounds on one script, and the run streamed the
+ECO stage's database by ``make final``. About 30 minutes. Its verdict::
+
+    SIGNOFF PASS dme: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is met at every corner in both modes (worst +7.6 ps at ``SS_eol``) and hold too (worst
++6.0 ps at ``FF_eol``). The command's skew is 50.9 ps, port skew 24.2 ps, the worst register
+clock pin 24.2 ps at TT and the worst data pin 74.1 ps at SS. DRC has no marker in the 258 rules
+judged (93,269 stock markers), and LVS finds no open and no short over 91,727 nets. Static drop
+is 1.363% on VDD and 1.487% on VSS at 114.4 mW. runs/signoff.csv took the run's 20 figures.
+
+The command's pass is still not the project's sign-off: the project's own clock checks miss on the
+trunk layers, two tree pins over 50 ps, the tree stage's slew and the trunk detour stop
+(signoff/pending).

@@ -2,8 +2,8 @@ Timing report
 =============
 
 The block is timed in both modes at the three process corners, each fresh and at end of life,
-from the routed database of run signoff-fourth-pass (the fourth pass, streamed from the ECO
-stage's saved database by ``make -o eco final``) and the SS, TT and FF extractions of the
+from the routed database of run signoff-register-bound (the clean rebuild on the register
+port's bound, streamed from the ECO stage's database by ``make final``) and the SS, TT and FF extractions of the
 hand-off views. Each mode reads the files that sign-off reads for it: constraints/func.sdc with
 constraints/signoff/func_static.sdc (``test_mode`` held at 0) for func, and
 constraints/scan_shift.sdc for scan_shift. Clocks are propagated, and recovery, removal and clock
@@ -14,39 +14,42 @@ gating checks count with setup and hold.
     CHECK_DB=build/flow/final/dme.odb CHECK_SPEF=build/flow/views/spef_CORNER/dme_CORNER.spef \
       CHECK_OUT=build/checks/timing openroad -no_init -no_splash -exit flow/report_timing.tcl
 
-It passed (``make -o eco report-timing``)::
+It passed (``make report-timing``)::
 
     PASS timing at every corner, report in build/checks/timing/timing.rpt
 
-The worst slacks in ps, beside those of the sign-off command in run signoff-fourth-pass. Every
-TNS is zero.
+The worst slacks in ps, beside those of the sign-off command in run signoff-register-bound.
+Every TNS is zero.
 
 ==========  ========  ===========  ==========  ===============  ==============
 mode        corner    setup WNS    hold WNS    setup, sign-off  hold, sign-off
 ==========  ========  ===========  ==========  ===============  ==============
-func        SS        +36.3        +26.3       +36.3            +26.3
-func        SS_eol    +6.8         +9.2        +6.8             +9.2
-func        TT        +135.8       +18.0       +135.8           +18.0
-func        TT_eol    +113.9       +5.8        +113.9           +5.8
-func        FF        +190.8       +13.2       +190.8           +13.2
-func        FF_eol    +174.4       +5.6        +174.4           +5.6
-scan_shift  SS        +6,689.2     +26.3       +6,679.2         +26.3
-scan_shift  SS_eol    +6,661.8     +9.2        +6,652.9         +9.2
-scan_shift  TT        +6,773.5     +18.0       +6,765.5         +18.0
-scan_shift  TT_eol    +6,754.1     +5.8        +6,745.8         +5.8
-scan_shift  FF        +6,821.4     +13.9       +6,813.9         +13.2
-scan_shift  FF_eol    +6,805.1     +6.0        +6,799.3         +5.6
+func        SS        +41.5        +27.9       +41.5            +27.9
+func        SS_eol    +7.6         +10.8       +7.6             +10.8
+func        TT        +140.3       +19.1       +140.3           +19.1
+func        TT_eol    +118.3       +7.3        +118.3           +7.3
+func        FF        +194.8       +12.5       +194.8           +12.5
+func        FF_eol    +177.2       +6.0        +177.2           +6.0
+scan_shift  SS        +6,688.6     +27.9       +6,600.1         +27.9
+scan_shift  SS_eol    +6,661.5     +10.8       +6,583.8         +10.8
+scan_shift  TT        +6,773.1     +19.6       +6,701.4         +19.1
+scan_shift  TT_eol    +6,753.2     +7.3        +6,690.5         +7.3
+scan_shift  FF        +6,819.9     +14.0       +6,757.0         +12.5
+scan_shift  FF_eol    +6,805.1     +7.0        +6,749.7         +6.0
 ==========  ========  ===========  ==========  ===============  ==============
 
 The report lists the worst path of each mode, corner and side, and keeps the three worst paths
 of each path group in full under sessions/. The binding paths in the functional mode::
 
-    func       SS_eol  setup       6.8  m_axis_tready -> u_out_fifo.marker_count[2]$_SDFF_PP0_/D
-    func       TT_eol  hold        5.8  u_loader.write_data[12]$_DFF_P_/QN -> u_loader.read_position[14]$_DFFE_PN_/SI
-    func       FF_eol  hold        5.6  u_encoder_core.u_selector.ev_inst_addr[8]$_DFF_P_/QN -> u_encoder_core.u_compare.aln_match_bits[15]$_DFF_P_/SI
+    func       SS_eol  setup       7.6  u_encoder_core.u_extension.returned[33]$_DFFE_PP_/QN -> u_encoder_core.u_extension.compared[10]$_DFFE_PP_/D
+    func       TT_eol  hold        7.3  u_loader.write_data[12]$_DFF_P_/QN -> u_loader.read_position[14]$_DFFE_PN_/SI
+    func       FF_eol  hold        6.0  u_encoder_core.u_lookup.u_window_buffer.g_slot[3].word[7]$_DFF_P_/QN -> u_encoder_core.u_lookup.u_window_buffer.g_slot[2].word[7]$_DFF_P_/D
+
+The report also gives the worst register input of each mode and corner against its bound of one
+``reg_clk`` period (``reg_addr[5]``, 89.4 ps of 10,000 ps at SS_eol; runs/register-bound.rst).
 
 In the functional mode the report equals the command at every corner. In the shift mode it reads
-8 to 10 ps more setup slack and up to 0.7 ps more hold slack at FF and FF_eol, for the cause given
+55 to 89 ps more setup slack and up to 1.5 ps more hold slack at TT, FF and FF_eol, for the cause given
 below (section Shift mode against sign-off): the kit's clock gate models stop the rising edge at
 every gate with ``scan_en`` held at 1.
 
@@ -91,14 +94,14 @@ out and are not a sign-off figure.
 Views of the same database
 --------------------------
 
-The views stage's own checks ran on the same database and extractions (run signoff-fourth-pass).
+The views stage's own checks ran on the same database and extractions (run signoff-register-bound).
 The SDC view of each mode (views/sdc/dme_func.sdc and dme_scan_shift.sdc) read without a warning
 at all six corners, and the worst slacks and TNS read with it matched those read with the source
-files to 0.001 ps in all 12 mode and corner pairs (func at SS_eol: setup +6.809 ps, hold +9.205
+files to 0.001 ps in all 12 mode and corner pairs (func at SS_eol: setup +7.561 ps, hold +10.786
 ps). The Liberty view at SS_eol was checked against the block's own timing on 152 setup, 152 hold
 and 300 clock-to-output arcs of the stream ports: the worst difference was 0.00% on the input
-arcs and 0.99% on the outputs, against the stage's 2% stop. No arc of the model has its worst
+arcs and 0.98% on the outputs, against the stage's 2% stop. No arc of the model has its worst
 path start or end at an SRAM. The checks' bad inputs (a copy with the input stream budget moved
 from 450 to 440 ps, FLW-0307, ``make views-sdc-changed``; a copy of the Liberty view with its
 stream-port arcs 5% longer, FLW-0313, ``make views-liberty-perturbed``) are run in the same make
-call; their outcome is in runs/fourth-pass.rst, section Project checks of the fourth pass.
+call; their outcome is in runs/register-bound.rst, section Project checks.

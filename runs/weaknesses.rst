@@ -1,10 +1,31 @@
 Known weaknesses
 ================
 
-These are the weaknesses that we know of, by area. The first section is the fourth pass, whose
-routed database the sign-off command passed (run signoff-fourth-pass); the third pass's section
-follows, then those of the second pass's routed block (run signoff-eco-port-open), kept for their
-history. Every open item of the project stands in signoff/pending with its figure.
+These are the weaknesses that we know of, by area. The first section is the clean rebuild on the
+register port's bound, whose routed database the sign-off command passed (run
+signoff-register-bound); the fourth pass's section follows, then the third pass's and those of
+the second pass's routed block (run signoff-eco-port-open), kept for their history. Every open
+item of the project stands in signoff/pending with its figure.
+
+Clean rebuild on the register port bound
+----------------------------------------
+
+- The project's clock checks still miss on the clean build: 56 trunk nets with wire on M2 to M4
+  beyond pin access (411.0 um in all), two tree pins over 50 ps at SS (54.7 ps at
+  ``clkbuf_split_47/A``, 50.7 ps at ``clkbuf_split_9/A``) and, on the tree stage's placement
+  estimates, two at up to 70.8 ps. Their causes are those of the fourth pass below.
+- ``make signoff`` of a clean checkout stops at the global routing stage on the trunk detour
+  stop unless ``GRT_DETOUR_RATIO=6.0`` is given; the rebuild was made with it.
+- The global route did not repeat the fourth pass's from the same tree: ``make
+  check-clocks-cts`` gave the fourth pass's figures to 0.1 ps, but the global routes gave 8 tree
+  nets over 40 ps at a sink instead of 9 and ``clknet_split_59`` at 1.86 times its pins' tree
+  instead of 1.7. The cause was not read.
+- The ECO's repair estimate of round 1 was 22.4 ps above the routed result (+10.2 ps estimated,
+  -12.2 ps routed at ``SS_eol``), on the extension reader's path whose launch clock comes through
+  the south-east branch. The second round closed it by threshold swaps alone.
+- The 9.5 ns that the chip may leave between ``reg_req`` and the data at the pins (integration
+  notes, section Timing at the ports) rests on the front end's capture edge and on the bound;
+  the testbench has no delays, so no simulation drives the data late against ``reg_req``.
 
 Fourth pass
 -----------

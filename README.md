@@ -10,7 +10,7 @@ full matches across cycles and picks non-overlapping copies with a lazy selector
 closed flat on ASAP7 at 1.0 GHz for a ten-year long-life grade, in an L-shaped outline with
 19 SRAM macros.
 
-![Routed layout of run signoff-fourth-pass, M1 to M7 and the SRAM outlines, drawn by flow/render_layout.py](runs/layout.png)
+![Routed layout of run signoff-register-bound, M1 to M7 and the SRAM outlines, drawn by flow/render_layout.py](runs/layout.png)
 
 The specification, the interface specification, the integration notes and the design review are
 in doc/. Run records, the table of runs and the list of known weaknesses (runs/weaknesses.rst)
@@ -18,57 +18,60 @@ are in runs/.
 
 ## Status
 
-**Not signed off.** The sign-off command passes on the fourth pass: run signoff-fourth-pass gave
-SIGNOFF PASS with 29 checks passed (runs/fourth-pass.rst, section Sign-off of the fourth pass;
-flow of commit 7a765cf). The block is still not signed off as this project defines it, for four
-items that signoff/pending lists with their figures and causes:
+**Not signed off.** The sign-off command passes on a clean build: run signoff-register-bound gave
+SIGNOFF PASS with 29 checks passed, on a database built from an empty build folder by the flow of
+commit bc43651 (runs/register-bound.rst). The block is still not signed off as this project
+defines it, for four items of the project's own clock checks that signoff/pending lists with
+their figures and causes:
 
-- `clock_layers`: 52 trunk clock nets have wire on M2 to M4 beyond pin access (430.3 um in all,
-  up to 42.6 um), against trunks on M5 to M7 (`make check-clocks`). Their horizontal runs lie on
-  M4 already in the global routes (32 nets by `make report-clock-wires-grt`). The global router
+- `clock_layers`: 56 trunk clock nets have wire on M2 to M4 beyond pin access (411.0 um in all,
+  up to 41.5 um), against trunks on M5 to M7 (`make check-clocks`). Their horizontal runs lie on
+  M4 already in the global routes (30 nets by `make report-clock-wires-grt`). The global router
   takes a clock gate's `CLK` for a register clock pin, so it routes every net that feeds a gate
-  as a leaf; nets that drive only buffers reach M4 too, even when the clock nets are routed alone, for a cause not settled.
-- `clock_slew_ss`: one clock-tree pin, the input of `clkbuf_split_47`, reads 54.5 ps at SS
-  against 50 ps (`make check-clocks`). No register clock pin is over 50 ps.
-- `clock_detours`: the pass was routed with the global routing stage's trunk detour stop
-  relaxed to 6 times (`GRT_DETOUR_RATIO=6.0`); 5 trunk nets are over 1.3 times their pins' tree,
-  worst 1.7 times.
-- `eco_limits`: the ECO stage met every limit in two rounds, but its two rounds ran two versions
-  of its script (the outline keep-outs came in while the first ran), so a clean `make signoff` of
-  the head runs the stage again and does not remake this database. The final stage, the views,
-  the sign-off run and the project's checks were made with `make -o eco`.
+  as a leaf. Nets that drive only buffers reach M4 too, even when the clock nets are routed
+  alone, for a cause not settled.
+- `clock_slew_ss`: two clock-tree pins are over 50 ps at SS, the inputs of `clkbuf_split_47`
+  (54.7 ps) and `clkbuf_split_9` (50.7 ps) (`make check-clocks`). No register clock pin is over
+  50 ps.
+- `clock_slew_cts`: on the tree stage's database two tree pins are over 50 ps at SS on placement
+  estimates, worst 70.8 ps (`make check-clocks-cts`).
+- `clock_detours`: the block is routed with the global routing stage's trunk detour stop
+  relaxed to 6 times (`GRT_DETOUR_RATIO=6.0`, which `make signoff` needs on the command line);
+  5 trunk nets are over 1.3 times their pins' tree, worst 1.86 times.
 
-The fourth pass rebuilt the clock tree on the third pass's placement (RTL of commit 9408aae):
-buffers centred among their loads with a stop on a far leaf driver, gate clones split at macros,
-and SRAM feeds balanced to the leaf target. Its ECO stage puts repeaters halfway along routed
-detours and keeps router markers off the die's edge. Against the third pass (run
-signoff-third-pass, SIGNOFF OPEN), setup at SS_eol went from -3.1 to +6.8 ps, the data pins over
-80 ps from 4 to none, the register clock pins over 50 ps at TT from 21 to none, and the spread
-with the SRAM pins from 98.3 to 69.3 ps.
+The register port's inputs are now bounded to one `reg_clk` period (10 ns) from their pins, so
+that the data settle before the front end captures them on the synchronized request; the
+outputs keep the specification's 40 ns. `make report-timing` gives each register input against
+its bound and fails on one over a period, and `make signoff` now runs `test-checks`,
+`check-clocks-cts` and two bad inputs of the derate check. The block was built again from an
+empty build folder on the new constraints: the ECO stage's two rounds ran on one script, and
+setup at SS_eol is +7.6 ps against +6.8 ps on the fourth pass (run signoff-fourth-pass), with one
+more tree pin over 50 ps and 56 trunk nets on M2 to M4 against 52.
 
 RTL freeze: the RTL was frozen at commit 9408aae. An RTL change needs a reason from a report, a
 review or a failing test.
 
-| target | limit | measured (run signoff-fourth-pass unless named) |
+| target | limit | measured (run signoff-register-bound unless named) |
 |---|---|---|
 | function | every bench run passes on the RTL | 16 of 16 items; gate-level 24 of 24 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20; survivors 25, 28, 93, 94, 101, 110 change no checked output (specification, sections Targets and lookup, Selector, Extension reader, Instruction encoder and output, Clocks) |
 | throughput, 8 KB target | 4,000 cycles at 3 positions | 2,753 cycles (bench `FIGURE target_cycles`) |
-| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 90,155 placed (60,754 logic cells by the command's count) |
-| setup, both modes | 0 ps at every corner | met: worst +6.8 ps at SS_eol, TNS 0 everywhere |
-| hold, both modes | 0 ps at every corner | met: worst +5.6 ps at FF_eol, +5.8 ps at TT_eol |
+| cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 90,129 placed (60,754 logic cells by the command's count) |
+| setup, both modes | 0 ps at every corner | met: worst +7.6 ps at SS_eol, TNS 0 everywhere |
+| hold, both modes | 0 ps at every corner | met: worst +6.0 ps at FF_eol, +7.3 ps at TT_eol |
 | port skew | 50 ps | 24.2 ps |
-| clock skew | 80 ps | 52.8 ps (the command); 69.3 ps with the SRAM pins (`make check-clocks`) |
-| clock transition | 50 ps | register clock pins: 26.5 ps at TT (the command); **missed** at one tree pin, 54.5 ps at SS (`make check-clocks`) |
-| data transition | 80 ps | 72.0 ps at SS, no pin over |
-| clock layers | trunk on M5 to M7 | **missed**: 52 trunk nets with wire on M2 to M4 beyond pin access, 430.3 um in all (`make check-clocks`) |
-| SLVT share | at most 25% | 1.1% |
-| static drop per rail | 2% | 1.366% VDD, 1.487% VSS at 114.4 mW |
+| register port | 40 ns in and out | inputs bounded to 10 ns (one `reg_clk` period), worst `reg_addr[5]` at 89.4 ps (`make report-timing`); outputs bounded to 40 ns |
+| clock skew | 80 ps | 50.9 ps (the command); 67.3 ps with the SRAM pins (`make check-clocks`) |
+| clock transition | 50 ps | register clock pins: 24.2 ps at TT (the command); **missed** at two tree pins, worst 54.7 ps at SS (`make check-clocks`), and on the tree stage's estimates, 70.8 ps (`make check-clocks-cts`) |
+| data transition | 80 ps | 74.1 ps at SS, no pin over |
+| clock layers | trunk on M5 to M7 | **missed**: 56 trunk nets with wire on M2 to M4 beyond pin access, 411.0 um in all (`make check-clocks`) |
+| SLVT share | at most 25% | 1.0% |
+| static drop per rail | 2% | 1.363% VDD, 1.487% VSS at 114.4 mW |
 | outline | 323.244 x 215.460 um bounding box, 69,646.2 um2 | as fixed; utilization 55.9% over the L |
-| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged; LVS no open or short over 91,753 nets |
-| timing views | Liberty within 2% of the block | 604 stream port arcs within 1.0% at SS_eol |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS by the command; the project's own clock checks above and the ECO stage's build are open |
+| DRC, LVS | no error beyond a stock block's | DRC no marker in the 258 rules judged; LVS no open or short over 91,727 nets |
+| timing views | Liberty within 2% of the block | 604 stream port arcs within 0.98% at SS_eol |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS by the command on a clean build; the project's own clock checks above are open |
 
 ## Tests
 
