@@ -3,15 +3,14 @@ Gebze-DME integration notes
 
 Gebze-DME goes to chip integration as a flat, routed hard block in an L-shaped outline. The
 chip places four copies beside its replication DMA, which sits in the notch that the L leaves
-free. The block is not signed off. In run signoff-fourth-pass the sign-off command gave
-SIGNOFF PASS with 29 checks passed, but three of the project's own clock checks miss (52 trunk
-clock nets with wire on M2 to M4, one tree pin at 54.5 ps against 50 ps, and the global routing
-stage's trunk detour stop relaxed), and that database was made with the ECO stage held as built
-after its two rounds ran two versions of its script (README, section Status).
+free. The block is not signed off. In run signoff-register-bound, on a clean build, the
+sign-off command gave SIGNOFF PASS with 29 checks passed, but the project's own clock checks miss
+(56 trunk clock nets with wire on M2 to M4, two tree pins up to 54.7 ps against 50 ps, the tree
+stage's slew, and the global routing stage's trunk detour stop relaxed; README, section Status).
 
 We take the outline, area, clock and port figures below from that run's routed database
-(build/flow/final/dme.odb, streamed from the ECO stage of run eco-fourth-pass) and from the
-sign-off command's reports of run signoff-fourth-pass.
+(build/flow/final/dme.odb, streamed from the ECO stage of run eco-register-bound) and from the
+sign-off command's reports of run signoff-register-bound.
 
 Outline
 -------
@@ -151,9 +150,9 @@ specification, section Timing at the pins, gives the same budgets.
 The stream and scan delays count from the clock pin of the register nearest the block's mean
 clock arrival (``at_mean_arrival`` of the sign-off command's SDC helper). The block therefore
 expects the registers on the other side of each interface to be clocked at that mean. In the
-view SDC of run signoff-fourth-pass that register is
-``u_encoder_core.u_extension.issued[30]`` for ``core_clk``, nearest the mean arrival of 406.6 ps
-at SS_eol, and ``u_reg_front.reg_rdata[5]`` for ``reg_clk``, nearest 88.1 ps. Both clocks carry 30 ps
+view SDC of run signoff-register-bound that register is
+``u_encoder_core.u_ref_crossbar.g_bank[5].ext_word[19]`` for ``core_clk``, nearest the mean
+arrival of 407.1 ps at SS_eol, and ``u_reg_front.ack`` for ``reg_clk``, nearest 88.1 ps. Both clocks carry 30 ps
 of setup and 10 ps of hold uncertainty.
 
 The register port's inputs are bounded to one ``reg_clk`` period, well inside the specification's
@@ -233,7 +232,7 @@ clock. ``core_clk`` runs at 1.0 GHz in function and ``reg_clk`` at 100 MHz, asyn
 In scan shift both run at 100 MHz from their pins.
 
 The mean arrival at the register clock pins, the block's insertion delay, is the command's
-figure of run signoff-fourth-pass. The last column is the port skew in the functional mode, the
+figure of run signoff-register-bound. The last column is the port skew in the functional mode, the
 worst offset of a ``core_clk`` port register from that mean (limit 50 ps, 0 of 186 port
 registers over; ``u_out_fifo.m_axis_tdata[40]`` at SS and SS_eol, ``m_axis_tdata[45]`` at the
 others). In scan shift the worst is 24.2 ps at SS_eol, the command's figure.
@@ -241,20 +240,20 @@ others). In scan shift the worst is 24.2 ps at SS_eol, the command's figure.
 =========  ==============  ==============  ===================
 Corner     ``core_clk``    ``reg_clk``     port skew
 =========  ==============  ==============  ===================
-SS         397.4 ps        86.1 ps         19.8 ps
-SS_eol     406.6 ps        88.1 ps         20.3 ps
-TT         301.9 ps        65.3 ps         14.6 ps
-TT_eol     308.6 ps        66.7 ps         14.9 ps
-FF         247.8 ps        53.5 ps         11.4 ps
-FF_eol     253.1 ps        54.6 ps         11.7 ps
+SS         398.0 ps        86.2 ps         18.3 ps
+SS_eol     407.1 ps        88.1 ps         18.8 ps
+TT         302.4 ps        65.3 ps         13.4 ps
+TT_eol     309.1 ps        66.7 ps         13.7 ps
+FF         248.3 ps        53.5 ps         10.4 ps
+FF_eol     253.6 ps        54.6 ps         10.7 ps
 =========  ==============  ==============  ===================
 
 The Liberty view states the insertion delay at SS_eol as clock tree paths. For a rising edge at
-the pin it gives 329.5 ps at the earliest and 460.7 ps at the latest register of ``core_clk``,
-and 67.6 ps and 85.2 ps for ``reg_clk``. Skew over the register clock pins is 52.8 ps by the
-command's figure, and 69.3 ps with the SRAM clock pins (``make check-clocks`` at SS_eol), against
+the pin it gives 331.7 ps at the earliest and 461.3 ps at the latest register of ``core_clk``,
+and 67.5 ps and 85.2 ps for ``reg_clk``. Skew over the register clock pins is 50.9 ps by the
+command's figure, and 67.3 ps with the SRAM clock pins (``make check-clocks`` at SS_eol), against
 the 80 ps of the specification. Clock transitions at the 9,691 register clock pins are at most
-26.5 ps at TT.
+24.2 ps at TT.
 
 Resets
 ------
@@ -303,7 +302,7 @@ Chain 0 holds the register port's front end and is the only chain on ``reg_clk``
 synchronized reset follow its pin, and both clocks run at 100 MHz. A full load takes 1,374
 shift cycles. In function ``test_mode`` and ``scan_en`` must be 0, and ``scan_out`` has no
 meaning. The scan-shift simulation through all eight chains passed on the database of run
-signoff-fourth-pass (``make -o eco scan-shift``, 9,685 scan flip-flops, all on chains).
+signoff-register-bound (``make scan-shift``, 9,685 scan flip-flops, all on chains).
 
 The sign-off configuration lists the resets of the shift mode as held by the tester (its reason
 for that crossing reads "the tester holds both resets during shift"), so the chip's test
@@ -340,8 +339,8 @@ VDD straps, 486 points on 18 VSS straps), the sign-off configuration reads them 
 ``[power]`` sources of signoff/dme.sources.toml, and sign-off requires the committed copy to
 match the one that the final stage writes.
 
-In run signoff-fourth-pass the static drop at TT, with ideal supplies at those points and the
-bench's workload at 114.4 mW (86.5 mW of it in the SRAMs), was 1.366% on VDD (9.56 mV at
+In run signoff-register-bound the static drop at TT, with ideal supplies at those points and the
+bench's workload at 114.4 mW (86.5 mW of it in the SRAMs), was 1.363% on VDD (9.54 mV at
 ``clkbuf_sram_3``, (50.49, 105.03) um) and 1.487% on VSS (10.4 mV at ``u_bucket_bank[2]``,
 (36.04, 84.34) um), against the 2% limit per rail, or 14 mV at 0.7 V. The SRAM power is only
 what the kit's SRAM models and the sign-off configuration's estimates state (2.5, 1.5 and 1.0 mW
@@ -349,25 +348,25 @@ for each 256x128, 256x64 and 256x32), so the power and the drop are estimates.
 
 The chip's drop up to the feed points adds to the block's. If the chip holds the same 2% limit
 from its supply to every cell, the block uses 1.487% of it at worst, and the chip's grid and
-bumps may drop at most 0.634% on VDD and 0.513% on VSS (4.4 mV and 3.6 mV) up to every feed
-point of every copy. Four copies draw 457.6 mW on that workload at TT.
+bumps may drop at most 0.637% on VDD and 0.513% on VSS (4.5 mV and 3.6 mV) up to every feed
+point of every copy. Four copies draw 457.7 mW on that workload at TT.
 
 Layers and keep-outs
 --------------------
 
 Signals may use M1 to M7, and the block routes them on M2 to M7. M8 and M9 carry power only,
 and the command's routing check found no net above M7. Wire by layer in run
-signoff-fourth-pass:
+signoff-register-bound:
 
 =====  =========
 Layer  Wire (um)
 =====  =========
-M2     166,049
-M3     235,257
-M4     163,847
-M5     75,790
-M6     139,885
-M7     2,564
+M2     166,387
+M3     234,839
+M4     163,606
+M5     76,055
+M6     139,861
+M7     2,798
 =====  =========
 
 Router markers against the notch's obstruction are kept out by strips inside the die's edge in
@@ -400,8 +399,8 @@ Paths are under build/flow/.
      - What it rests on
    * - Database, DEF
      - final/dme.odb, final/dme.def
-     - The database of the ECO stage's second round in run eco-fourth-pass, SIGNOFF PASS in run
-       signoff-fourth-pass (streamed with ``make -o eco final``).
+     - The database of the ECO stage's second round in run eco-register-bound, SIGNOFF PASS in
+       run signoff-register-bound (streamed with ``make final``).
    * - GDS
      - final/dme.gds
      - Streamed by flow/gds.py with the platform's layer map. The fakeram macros ship no layout
@@ -499,6 +498,6 @@ Not run
 No chip-level placement, routing or timing of the four copies has been made. The LEF
 abstract and the Liberty view read without error in OpenROAD, but no chip-level tool has placed
 the abstract. The views stage compares every stream-port arc of the Liberty view with the
-routed block's own timing at SS_eol and fails on a difference over 2% (0.99% worst on the
-database of run signoff-fourth-pass); no flat chip timing has been run against it. The
+routed block's own timing at SS_eol and fails on a difference over 2% (0.98% worst on the
+database of run signoff-register-bound); no flat chip timing has been run against it. The
 Liberty view covers the functional mode at SS_eol only; scan shift is given by its SDC view.
