@@ -169,13 +169,13 @@ constraints/boundary.sdc drives every input, the clock pins included, from a
 ``BUFx2_ASAP7_75t_L`` (``set_driving_cell``) and loads every output with 4 fF (``set_load``).
 The sign-off configuration holds every port to the same driver and load.
 
-The worst slack at the ports on the database of run signoff-fourth-pass, setup at SS_eol and
+The worst slack at the ports on the database of run signoff-register-bound, setup at SS_eol and
 hold at its worst corner, read one mode and corner a session with the files that sign-off reads
 and the hand-off SPEF (a script kept outside the repository, on the session of
 flow/report_timing.tcl). The functional rows read all six corners; the shift rows SS_eol, FF and
 FF_eol. In the shift mode the project's timer leaves the flip-flops behind clock gates untimed
 (runs/timing-report.rst, section Shift mode against sign-off), so those rows can read more than
-the command, which gives +6,652.9 ps of shift setup at SS_eol.
+the command, which gives +6,583.8 ps of shift setup at SS_eol.
 
 .. list-table::
    :header-rows: 1
@@ -185,36 +185,37 @@ the command, which gives +6,652.9 ps of shift setup at SS_eol.
      - Setup, SS_eol
      - Hold
    * - ``s_axis_*`` inputs
-     - +219.5 ps (``s_axis_tlast``)
-     - +14.6 ps at FF_eol (``s_axis_tdata[30]``)
+     - +217.6 ps (``s_axis_tlast``)
+     - +15.5 ps at FF_eol (``s_axis_tdata[27]``)
    * - ``s_axis_tready``
-     - +54.5 ps
-     - +92.4 ps at FF_eol
+     - +51.6 ps
+     - +91.0 ps at FF
    * - ``m_axis_tready``
-     - +6.8 ps
-     - +32.7 ps at FF_eol
+     - +11.4 ps
+     - +31.3 ps at FF_eol
    * - ``m_axis_*`` outputs
-     - +82.8 ps (``m_axis_tvalid``)
-     - +35.8 ps at FF_eol (``m_axis_tkeep[7]``)
+     - +80.1 ps (``m_axis_tvalid``)
+     - +37.3 ps at FF (``m_axis_tkeep[7]``)
    * - Register port inputs
-     - +39,885.1 ps against the 40 ns bound
+     - +9,885.2 ps against the 10 ns bound (``reg_addr[5]``)
      - cut
    * - Register port outputs
-     - +39,788.6 ps (``reg_ack``)
+     - +39,785.5 ps (``reg_ack``)
      - cut
    * - Resets
      - recovery +9,957.5 ps (``core_rst_n``)
      - cut
    * - ``scan_in``, shift mode
-     - +6,661.8 ps (``scan_in[1]``)
-     - +18.5 ps at FF_eol (``scan_in[0]``)
+     - +6,661.5 ps (``scan_in[1]``)
+     - +19.1 ps at FF_eol (``scan_in[0]``)
    * - ``scan_out``, shift mode
-     - +6,818.6 ps (``scan_out[0]``)
-     - +56.4 ps at FF (``scan_out[0]``)
+     - +6,819.4 ps (``scan_out[0]``)
+     - +56.1 ps at FF (``scan_out[0]``)
 
-The thin margin is the setup of ``m_axis_tready`` into the output FIFO's counters (+6.8 ps at
-SS_eol), the block's worst setup path at every corner. The output setup of ``s_axis_tready``
-(+54.5 ps) and of ``m_axis_tvalid`` (+82.8 ps) start at the core reset synchronizer. The chip
+The thin margin is the setup of ``m_axis_tready`` into the output FIFO's counters (+11.4 ps at
+SS_eol), the block's worst setup path at every corner but SS_eol, where the extension reader's
+path is 3.8 ps worse. The output setup of ``s_axis_tready`` (+51.6 ps) and of ``m_axis_tvalid``
+(+80.1 ps) start at the core reset synchronizer. The chip
 must meet the budgets on its own side, since the block has little more to give on
 ``m_axis_tready``.
 
