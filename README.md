@@ -20,7 +20,8 @@ are in runs/.
 
 **Not signed off.** The sign-off command passes on a clean build: run signoff-register-bound gave
 SIGNOFF PASS with 29 checks passed, on a database built from an empty build folder by the flow of
-commit bc43651 (runs/register-bound.rst). The block is still not signed off as this project
+commit bc43651 (runs/register-bound.rst); the later commits change no stage's inputs. The
+block is still not signed off as this project
 defines it, for four items of the project's own clock checks that signoff/pending lists with
 their figures and causes:
 
@@ -91,10 +92,12 @@ each with a bad input that must fail: derates (`check-derates`, with a wrong gra
 a corner SDC without the SRAM derates in `check-derates-bad`), clock slew, skew and layers
 (`check-clocks`, and `check-clocks-cts` on the tree stage's database, with their bad inputs and
 those of the timing report and the cell check in `test-checks`), clock wire by layer on the routed wires and on the global routing stage's guides (`report-clock-wires`, `report-clock-wires-grt`),
-timing at every corner fresh and aged in both modes (`report-timing`), SLVT share and utilization,
+timing at every corner fresh and aged in both modes with each register input against its
+bound (`report-timing`), SLVT share and utilization,
 routed detours, the scan shift simulation through every chain, the four-state gate-level run, the
 SDC and Liberty view checks, and the ECO stage's limits (`eco-check-broken`). It takes several
-hours and runs outside CI; `make -k signoff` shows every miss in one run.
+hours and runs outside CI; `make -k signoff GRT_DETOUR_RATIO=6.0` shows every miss in one run
+(without the setting the global routing stage stops on the trunk detours, item `clock_detours`).
 
 ## Tools
 
