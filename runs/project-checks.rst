@@ -17,6 +17,22 @@ failed with exit code 1 and twelve lines such as::
 On the committed constraints all 72 values pass (cells 1.10 and SRAMs 1.15 late at the ``_eol``
 corners, 1.05 and 1.10 at the fresh ones, 0.95 and 0.90 early).
 
+Since the register port bound (runs/register-bound.rst), ``make signoff`` runs two such bad
+inputs every time in ``make check-derates-bad``: a grade constant with the aged SRAM late derate
+at 1.10, which fails on 2 rows, and a corner SDC without the SRAM derates, which fails on 24.
+
+Register inputs against their bound
+-----------------------------------
+
+``make report-timing`` fails on a register input bounded to more than one ``reg_clk`` period.
+With tests/cases/register_bound/loose.sdc read after the mode's files, which bounds
+``reg_wdata[3]`` to 40 ns, it failed with exit code 1 on the tree stage's database, with this
+line alone (the test accepts any setup and hold slack, so that no other line fails)::
+
+    FAIL register inputs: func SS_eol reg_wdata[3] is bounded to 40000.0 ps, over one reg_clk period (10000.0 ps)
+
+The case runs in ``make test-checks``.
+
 Floorplan and scan targets
 --------------------------
 
