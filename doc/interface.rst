@@ -315,9 +315,9 @@ COUNTER_CLEAR reads 0.
      - BYTES_IN
      - RO
      - 0
-     - reference and target bytes kept, counted as the loader takes each beat from its input buffer, up to four
-       beats after the port accepts it, so a COUNTER_CLEAR does not clear the
-       beats still in that buffer
+     - reference and target bytes kept, counted as the loader takes each beat from its input
+       buffer, up to four beats after the port accepts it, so a COUNTER_CLEAR
+       does not clear the beats still in that buffer
    * - 0x44
      - BYTES_OUT
      - RO
@@ -327,16 +327,16 @@ COUNTER_CLEAR reads 0.
      - REF_DROPPED_BYTES
      - RO
      - 0
-     - reference bytes dropped, counted as the loader takes each beat from its input buffer, up to four
-       beats after the port accepts it, so a COUNTER_CLEAR does not clear the
-       beats still in that buffer
+     - reference bytes dropped, counted as the loader takes each beat from its input
+       buffer, up to four beats after the port accepts it, so a COUNTER_CLEAR
+       does not clear the beats still in that buffer
    * - 0x4C
      - TGT_DROPPED_BYTES
      - RO
      - 0
-     - target bytes dropped, counted as the loader takes each beat from its input buffer, up to four
-       beats after the port accepts it, so a COUNTER_CLEAR does not clear the
-       beats still in that buffer
+     - target bytes dropped, counted as the loader takes each beat from its input
+       buffer, up to four beats after the port accepts it, so a COUNTER_CLEAR
+       does not clear the beats still in that buffer
    * - 0x50
      - LOOKUPS_DROPPED
      - RO
