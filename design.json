@@ -73,7 +73,7 @@
       "+test=full_reference,noref",
       "+test=registers",
       "+test=resets +seed=3",
-      "+test=deferred_copy",
+      "+test=deferred_copy,window_end",
       "+test=target_boundary",
       "+test=register_reset +seed=5",
       "+test=first_access +seed=6"

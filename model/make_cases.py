@@ -377,6 +377,25 @@ def case_target_boundary():
     case.target(long)
     return case
 
+
+def case_window_end():
+    source = Source(1313)
+    case = Case("window_end", "WINDOW_SIZE 2057, whose last byte is the first of an odd beat: references longer "
+                              "than the window and of its length, targets copying up to its last byte and on past it")
+    window = 2057
+    case.write(dme.REG_WINDOW_SIZE, window)
+    for size in (2200, window):
+        reference = bytearray(source.data(size))
+        # The last kept byte is nonzero, so a word that leaves it unwritten shows in the copies.
+        reference[window - 1] = 1 + source.below(255)
+        reference = bytes(reference)
+        case.reference(reference)
+        # Copies from an indexed position to the window's end, then the bytes past it, which the
+        # reference dropped; then copies of the window's last 9 bytes from position 2048 alone.
+        case.target(reference[1984:] + source.data(40))
+        case.target(source.data(20) + reference[2048:window] + source.data(30) + reference[2040:window])
+    return case
+
 CASES = {
     "workload": case_workload,
     "extended16": case_extended16,
@@ -390,6 +409,7 @@ CASES = {
     "copy_ends": case_copy_ends,
     "deferred_copy": case_deferred_copy,
     "target_boundary": case_target_boundary,
+    "window_end": case_window_end,
 }
 
 

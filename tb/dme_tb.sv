@@ -2212,6 +2212,12 @@ module dme_tb;
         test_register_reset();
       end
       "first_access": test_first_access();
+      // The window ends one byte into an odd beat, so its last word is written from two beats
+      // of which the second keeps one byte (specification, section Reference load).
+      "window_end": begin
+        start_run();
+        play_case("window_end");
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

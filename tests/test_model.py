@@ -265,6 +265,26 @@ def test_error_bits():
     assert model.read_register(dme.REG_ERRORS) == dme.ERROR_PARTIAL_BEAT | dme.ERROR_REF_OVERSIZE
 
 
+
+# WINDOW END ON AN ODD BEAT
+
+@pytest.mark.parametrize("positions", [3, 4, 5, 6])
+def test_window_end_copies_reach_the_last_kept_byte(positions):
+    """The window ends one byte into an odd beat, and every target copies its last kept byte,
+    which is not zero, so a reference word written without that byte changes the output."""
+    case = make_cases.case_window_end()
+    window = dict(case.registers)[dme.REG_WINDOW_SIZE]
+    assert window % 16 == 9
+    model = make_cases.simulate(case, positions)
+    assert model.read_register(0x48) == 2200 - window
+    assert model.read_register(dme.REG_ERRORS) == 0
+    assert len(model.results) == 4
+    for result in model.results:
+        assert len(result.reference) == window and result.reference[window - 1] != 0
+        ends = [op[2] + op[1] for op in result.ops if op[0] == "copy"]
+        assert ends.count(window) >= 1, f"P = {positions}: no copy reaches the window's end"
+
+
 # TWENTY-CYCLE BOUND
 
 @pytest.mark.parametrize("positions", [3, 4, 5, 6])
