@@ -205,6 +205,8 @@ drt-register-bound             drt          -18.1     -53.6     +4.0     not rea
 eco-register-bound (1)         eco          -12.2     -23.6     +6.2     not read          2 (54.7 ps)      not read
 eco-register-bound (2)         eco          +7.6      0         +6.0     not read          2 (54.7 ps)      not read
 signoff-register-bound         final        +7.6      0         +6.0     407.8 to 475.1    2 (54.7 ps)      56 nets on M2-M4
+grt-window-end                 grt          +5.9      0         +14.7    438.3 to 523.7    9 nets > 40 ps   5 (1.7x), stop at 6x
+drt-window-end                 drt          stopped   stopped   stopped  not read          not read         not read
 =============================  ===========  ========  ========  =======  ================  ===============  ==================
 
 The clock slew of cts-third-pass and cts-repair-third-pass is ``make check-clocks-cts`` on the
@@ -225,4 +227,7 @@ signoff-fourth-pass is the command's run on the database of its second round (SI
 the spread, the clock slew and the trunk layers from ``make check-clocks``. The register-bound
 rows are the clean rebuild on the register port's new bound (runs/register-bound.rst), with the
 same figures read the same way; the trunk layer column of its sign-off row counts every trunk net
-with wire below M5 beyond pin access, as ``make check-clocks`` lists them.
+with wire below M5 beyond pin access, as ``make check-clocks`` lists them. Rows grt-window-end
+and drt-window-end are a rebuild of the same flow for the gate-level runs of bench case
+``window_end``. It was stopped in the second iteration of detailed routing
+(run record "Window end on an odd beat").

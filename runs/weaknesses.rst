@@ -1,11 +1,26 @@
 Known weaknesses
 ================
 
-These are the weaknesses that we know of, by area. The first section is the clean rebuild on the
-register port's bound, whose routed database the sign-off command passed (run
-signoff-register-bound); the fourth pass's section follows, then the third pass's and those of
+These are the weaknesses that we know of, by area. The first section is bench case
+``window_end`` and its stopped rebuild. The second is the clean rebuild on the register port's
+bound, whose routed database the sign-off command passed (run signoff-register-bound). The
+fourth pass's section follows, then the third pass's and those of
 the second pass's routed block (run signoff-eco-port-open), kept for their history. Every open
 item of the project stands in signoff/pending with its figure.
+
+Bench case window_end
+---------------------
+
+- The gate-level runs of run ``test=deferred_copy,window_end`` are not made. Run
+  signoff-register-bound's 24 gate-level runs used the bench without the case. The rebuild for
+  them was stopped in detailed routing (run record "Window end on an odd beat").
+- The global route of that rebuild (run grt-window-end) repeated run grt-fourth-pass's figures:
+  setup +5.9 ps, hold +14.7 ps, 9 tree nets over 40 ps at a sink, worst detour 1.72 times. It
+  did not repeat run grt-register-bound's, although the flow was the same. The cause was not
+  read.
+- A case sets WINDOW_SIZE once, so each case that truncates a reference tests one window end
+  within a 16-byte word. Two have a case: 0 past a multiple of 16 (limits, window 20000) and
+  9 past one (window_end). The other fourteen have none.
 
 Clean rebuild on the register port bound
 ----------------------------------------

@@ -49,14 +49,21 @@ empty build folder on the new constraints: the ECO stage's two rounds ran on one
 setup at SS_eol is +7.6 ps against +6.8 ps on the fourth pass (run signoff-fourth-pass), with one
 more tree pin over 50 ps and 56 trunk nets on M2 to M4 against 52.
 
+The bench has a case, `window_end`, whose window ends one byte into an odd input beat (commit
+879092e). It was added after run signoff-register-bound. On the sources, the bench, coverage and
+mutant figures below come from run function-window-end on commit 879092e. The gate-level runs of
+the new case are not made. A rebuild for them was stopped in detailed routing, since it could
+not reach sign-off in time (run record "Window end on an odd beat"). The gate-level figure is
+still that of run signoff-register-bound, on the bench without the case.
+
 RTL freeze: the RTL was frozen at commit 9408aae. An RTL change needs a reason from a report, a
 review or a failing test.
 
 | target | limit | measured (run signoff-register-bound unless named) |
 |---|---|---|
-| function | every bench run passes on the RTL | 16 of 16 items; gate-level 24 of 24 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20; survivors 25, 28, 93, 94, 101, 110 change no checked output (specification, sections Targets and lookup, Selector, Extension reader, Instruction encoder and output, Clocks) |
+| function | every bench run passes on the RTL | 16 of 16 items (run function-window-end); gate-level 24 of 24 in run signoff-register-bound, on the bench without case `window_end` |
+| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches (run function-window-end) |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 (run function-window-end); survivors 25, 28, 93, 94, 101, 110 change no checked output (specification, sections Targets and lookup, Selector, Extension reader, Instruction encoder and output, Clocks) |
 | throughput, 8 KB target | 4,000 cycles at 3 positions | 2,753 cycles (bench `FIGURE target_cycles`) |
 | cells | about 50,000 (ceiling 100,000) | 65,598 synthesized, 90,129 placed (60,754 logic cells by the command's count) |
 | setup, both modes | 0 ps at every corner | met: worst +7.6 ps at SS_eol, TNS 0 everywhere |
